@@ -125,8 +125,10 @@ define run_orfs
 	echo "$(1) took $$(( $$(date +%s) - start )) s"
 endef
 
-FLOORPLAN_SETTINGS = TARGET_UTILIZATION FLOW_DONT_USE ASAP7_USE_VT CORNERS SCAN_EXCLUDE MACRO_NAMES
-FLOORPLAN_SCRIPTS = $(PDN_TCL) $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(FLOW_SCRIPTS)/scan_cells.tcl
+FLOORPLAN_SETTINGS = TARGET_UTILIZATION CORE_AREA_GROWTH FLOW_DONT_USE ASAP7_USE_VT CORNERS SCAN_EXCLUDE MACRO_NAMES \
+    $(sort $(filter TOP_%,$(.VARIABLES)))
+FLOORPLAN_SCRIPTS = $(PDN_TCL) $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(MACRO_PLACEMENT_TCL) $(TAPCELL_TCL) \
+    $(FLOORPLAN_MORE_SCRIPTS) $(FLOW_SCRIPTS)/scan_cells.tcl
 
 $(STAMPS)/floorplan: $(SYNTH_NETLIST) FORCE
 	$(call refresh_stamp,$@,$(SYNTH_NETLIST) $(FLOW_SDC) $(FLOORPLAN_SCRIPTS),$(call stage_settings,floorplan,$(FLOORPLAN_SETTINGS)) $(shell $(LAYPNR) -version))
@@ -140,7 +142,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 floorplan: $(RESULTS)/2_floorplan.odb
 
 PLACE_SETTINGS = FLOW_DONT_USE SCAN_CHAIN_PORTS SCAN_PORT_EDGE
-PLACE_SCRIPTS = $(PRE_IO_PLACEMENT_TCL) $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
+PLACE_SCRIPTS = $(PRE_IO_PLACEMENT_TCL) $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(POST_DETAIL_PLACE_TCL)
 
 $(STAMPS)/place: $(RESULTS)/2_floorplan.odb FORCE
 	$(call refresh_stamp,$@,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(PLACE_SCRIPTS),$(call stage_settings,place,$(PLACE_SETTINGS)))
@@ -345,7 +347,7 @@ check-floorplan: $(LEVEL_DIR)/placed.def
 
 # Hold the routed level to the same targets.
 check-final: $(FINAL_DIR)/$(DESIGN_NAME).def
-	$(FLOORPLAN_CHECK) --def $<
+	$(FLOORPLAN_CHECK) --stage final --def $<
 
 # The check must reject a small tile with a core far too large, a pin on the north edge, a pin on M7, a supply pin
 # on M5 and no scan chain.

@@ -6,7 +6,7 @@ LEVEL_MAKE = $(MAKE) --no-print-directory -f tools/flow.mk BUILD_DIR=$(BUILD_DIR
 STAGES = synth floorplan place cts grt route final views report-place report-cts report-grt report-final report-clock \
     picture picture-routed def check-floorplan check-final
 
-.PHONY: help tile top lane-counts test-check-floorplan test-measure measure-tile ci signoff-function \
+.PHONY: help tile top macro-views lane-counts test-check-floorplan test-measure measure-tile ci signoff-function \
     $(addsuffix -tile,$(STAGES)) $(addsuffix -top,$(STAGES))
 
 help:
@@ -76,8 +76,17 @@ measure-tile: final-tile
 	python3 scripts/measure_cells.py --level tile --def $(BUILD_DIR)/wre_tile/final/wre_tile.def --lef $(TILE_LEFS) --tolerance 8
 	python3 scripts/measure_scan.py --level tile $(BUILD_DIR)/wre_tile/final/wre_tile.def
 
+# SRAM Liberty without the platform's placeholder power, for sign-off's power and drop analysis
+MACRO_VIEWS = $(addprefix $(BUILD_DIR)/macros/,fakeram7_256x256.lib fakeregfile_128x64.lib)
+
+$(BUILD_DIR)/macros/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/strip_macro_power.py
+	@mkdir -p $(@D)
+	python3 scripts/strip_macro_power.py $< $@
+
+macro-views: $(MACRO_VIEWS)
+
 # Sign-off of function at both levels
-signoff-function:
+signoff-function: macro-views
 	signoff run signoff/wre_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff-function-tile
 	signoff run signoff/wre_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff-function-top
 

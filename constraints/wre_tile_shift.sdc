@@ -22,9 +22,14 @@ set_load 5 [all_outputs]
 # Ports from and to the spine
 source /opt/signoff/sdc.tcl
 set shift [at_mean_arrival scan_clk]
-set inputs [get_ports {ins_valid ins_word[*] opd_valid opd_word[*] clk_en rst_n scan_en scan_in[*]}]
+set inputs [get_ports {ins_valid ins_word[*] opd_valid opd_word[*] clk_en rst_n scan_in[*]}]
 set outputs [get_ports {res_we[*] res_addr[*] res_half[*] res_data[*] err scan_out[*]}]
 set_input_delay {*}$shift -max 5000 $inputs
 set_input_delay {*}$shift -min 0 $inputs
 set_output_delay {*}$shift -max 5000 $outputs
 set_output_delay {*}$shift -min 0 $outputs
+
+# Scan enable
+# A tile of shift group g+1 sees scan_en change 550 ps before its own edge, so its tree must be that fast.
+set_input_delay {*}$shift -max 9450 [get_ports scan_en]
+set_input_delay {*}$shift -min 0 [get_ports scan_en]

@@ -70,15 +70,11 @@ set_input_delay {*}$bus -min 0 $ahb_inputs
 set_output_delay {*}$bus -max 1000 $ahb_outputs
 set_output_delay {*}$bus -min 0 $ahb_outputs
 
-# Scan ports on the core clock
-set_input_delay {*}$core -max 357 [get_ports scan_in[*]]
-set_input_delay {*}$core -min 0 [get_ports scan_in[*]]
-set_output_delay {*}$core -max 357 [get_ports scan_out[*]]
-set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
-
 # Shift paths
 # Give every data port a shift-clock delay too, and leave test_mode and scan_en free, so that repair covers
-# functional and shift paths. Chains 4t to 4t+3 belong to tile t and its group t/2, chains 32 to 35 to the top.
+# functional and shift paths. The scan ports carry data in shift mode alone, so they take only their groups' shift
+# clocks (the functional mode holds them false). Chains 4t to 4t+3 belong to tile t and its group t/2, chains 32
+# to 35 to the top.
 set shift_inputs [concat $load_inputs $ahb_inputs [get_ports wf_ready]]
 set shift_outputs [concat $wave_outputs $ahb_outputs [get_ports ld_ready]]
 set_input_delay {*}$shift -max 5000 -add_delay $shift_inputs

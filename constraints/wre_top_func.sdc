@@ -74,3 +74,8 @@ set_input_delay {*}$core -max 357 [get_ports scan_in[*]]
 set_input_delay {*}$core -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$core -max 357 [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
+# scan_en is held at 0 in this mode, and it reaches the scan enable of every scan flip-flop through buffers alone
+# (checked on the placed and routed netlists), so no flip-flop takes its scan input and no scan output carries
+# data that anything reads. The scan ports are timed in shift mode.
+set_false_path -from [get_ports scan_in[*]]
+set_false_path -to [get_ports scan_out[*]]

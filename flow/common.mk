@@ -18,6 +18,8 @@ export FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* 
 # Floorplan
 export CORE_ASPECT_RATIO = 1
 export CORE_MARGIN = 1.08
+# Cell area that the layout adds to the synthesized netlist, as a factor; each level sets its own from its runs.
+export CORE_AREA_GROWTH ?= 1.0
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_setup.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2

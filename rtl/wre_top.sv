@@ -117,7 +117,6 @@ module wre_top (
   logic [31:0]   tile_res_half;
   logic [1023:0] tile_res_data;
   logic [7:0]    tile_err;
-  logic [31:0]   tile_scan_out;
 
   // Instruction banks
   logic [7:0]    imem_read;
@@ -648,8 +647,8 @@ module wre_top (
     .err       (tile_err[0]),
     .test_mode (test_mode),
     .scan_en   (scan_en),
-    .scan_in   (4'd0),
-    .scan_out  (tile_scan_out[3:0])
+    .scan_in   (scan_in[3:0]),
+    .scan_out  (scan_out[3:0])
   );
 
   wre_tile u_tile1 (
@@ -668,8 +667,8 @@ module wre_top (
     .err       (tile_err[1]),
     .test_mode (test_mode),
     .scan_en   (scan_en),
-    .scan_in   (4'd0),
-    .scan_out  (tile_scan_out[7:4])
+    .scan_in   (scan_in[7:4]),
+    .scan_out  (scan_out[7:4])
   );
 
   wre_tile u_tile2 (
@@ -688,8 +687,8 @@ module wre_top (
     .err       (tile_err[2]),
     .test_mode (test_mode),
     .scan_en   (scan_en),
-    .scan_in   (4'd0),
-    .scan_out  (tile_scan_out[11:8])
+    .scan_in   (scan_in[11:8]),
+    .scan_out  (scan_out[11:8])
   );
 
   wre_tile u_tile3 (
@@ -708,8 +707,8 @@ module wre_top (
     .err       (tile_err[3]),
     .test_mode (test_mode),
     .scan_en   (scan_en),
-    .scan_in   (4'd0),
-    .scan_out  (tile_scan_out[15:12])
+    .scan_in   (scan_in[15:12]),
+    .scan_out  (scan_out[15:12])
   );
 
   wre_tile u_tile4 (
@@ -728,8 +727,8 @@ module wre_top (
     .err       (tile_err[4]),
     .test_mode (test_mode),
     .scan_en   (scan_en),
-    .scan_in   (4'd0),
-    .scan_out  (tile_scan_out[19:16])
+    .scan_in   (scan_in[19:16]),
+    .scan_out  (scan_out[19:16])
   );
 
   wre_tile u_tile5 (
@@ -748,8 +747,8 @@ module wre_top (
     .err       (tile_err[5]),
     .test_mode (test_mode),
     .scan_en   (scan_en),
-    .scan_in   (4'd0),
-    .scan_out  (tile_scan_out[23:20])
+    .scan_in   (scan_in[23:20]),
+    .scan_out  (scan_out[23:20])
   );
 
   wre_tile u_tile6 (
@@ -768,8 +767,8 @@ module wre_top (
     .err       (tile_err[6]),
     .test_mode (test_mode),
     .scan_en   (scan_en),
-    .scan_in   (4'd0),
-    .scan_out  (tile_scan_out[27:24])
+    .scan_in   (scan_in[27:24]),
+    .scan_out  (scan_out[27:24])
   );
 
   wre_tile u_tile7 (
@@ -788,16 +787,16 @@ module wre_top (
     .err       (tile_err[7]),
     .test_mode (test_mode),
     .scan_en   (scan_en),
-    .scan_in   (4'd0),
-    .scan_out  (tile_scan_out[31:28])
+    .scan_in   (scan_in[31:28]),
+    .scan_out  (scan_out[31:28])
   );
 
-  // Scan chains are stitched into the netlist
-  assign scan_out = '0;
+  // Top chains, stitched into the netlist
+  assign scan_out[35:32] = '0;
 
   // Unread inputs
-  // The slave ignores the byte address bits, burst, protection and lock. The scan inputs and the tiles' scan outputs
-  // are connected only when the chains are stitched, so until then they end here.
-  assign unused_inputs = ^{ahb_haddr[1:0], ahb_hburst, ahb_hprot, ahb_hmastlock, scan_in, tile_scan_out};
+  // The slave ignores the byte address bits, burst, protection and lock. The top's own scan inputs are connected
+  // only when its chains are stitched into the netlist, so until then they end here.
+  assign unused_inputs = ^{ahb_haddr[1:0], ahb_hburst, ahb_hprot, ahb_hmastlock, scan_in[35:32]};
 
 endmodule

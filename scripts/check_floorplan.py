@@ -14,7 +14,7 @@ TARGETS = {
         "pin_sides": [("*", "south")],
         "top_layer": "M6",
         "supply_pin_layer": "M6",
-        "keep_outs": [],
+        "keep_outs": 0,
         "macro_orientations": {},
         "scan_chains": [(f"scan_in[{chain}]", f"scan_out[{chain}]") for chain in range(4)],
         "scan_enable": "scan_en",
@@ -26,22 +26,25 @@ TARGETS = {
         # The bumps feed the grid from above, so the top has no supply pins and its grid ends on M9.
         "supply_pin_layer": None,
         "grid_top_layer": "M9",
-        # A soft halo round each of the 48 macros, and hard blockages over the 14 channel pieces outside the spine.
-        "keep_outs": 62,
+        # A soft halo round each of the 48 macros, and hard blockages over the 6 channel pieces beside the memory and
+        # tile rows.
+        "keep_outs": 6,
         "macro_orientations": {
             "wre_tile": ["N", "FS"],
             "fakeram7_256x256": ["N", "FS"],
             "fakeregfile_128x64": ["FN", "S"],
         },
         "scan_chains": [(f"scan_in[{chain}]", f"scan_out[{chain}]") for chain in range(32, 36)],
+        # Chains 4t to 4t+3 run through tile t.
+        "block_chains": [(f"scan_in[{chain}]", f"u_tile{chain // 4}", f"scan_in[{chain % 4}]",
+                          f"scan_out[{chain % 4}]", f"scan_out[{chain}]") for chain in range(32)],
         "scan_enable": "scan_en",
     },
 }
 
-# A placed level may grow past its target by the buffers that placement adds, and by no more than this.
-UTILIZATION_GROWTH = 8.0
-# A level may fall short of its target by the rounding of its core to whole rows and sites.
-UTILIZATION_SHORTFALL = 1.0
+# Utilization window round the target, in points, by stage. The core is sized for the cells that the tree and
+# repair add later, so a placed level stands below its target; a routed one may miss it by rounding and repair.
+UTILIZATION_WINDOW = {"placed": (8.0, 6.0), "final": (2.0, 3.0)}
 
 # Cells that pass a scan path on: buffers keep its polarity, inverters turn it.
 BUFFERS = re.compile(r"^(BUF|HB)")
@@ -163,7 +166,9 @@ def read_def(path):
                               for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)]
     special_layers = set(re.findall(r"(?:ROUTED|NEW|FIXED)\s+(M\d)", "\n".join(
         match.group(0) for match in re.finditer(r"^\s*SPECIALNETS.*?^\s*END SPECIALNETS", text, re.S | re.M))))
+    blockage_text = " ".join(" ".join(words) for words in def_statements(text, "BLOCKAGES"))
     return {"die": die, "rows": rows, "components": components, "pins": pins, "blockages": blockages,
+            "blockage_text": blockage_text,
             "special_layers": special_layers, "nets": nets}
 
 
@@ -180,11 +185,19 @@ def check_scan(layout, target, check):
         found = []
         for inst, pin in layout["nets"].get(net, []):
             master = masters.get(inst, "")
-            if inst != "PIN" and pin == "A" and (BUFFERS.match(master) or INVERTERS.match(master)) and depth < 16:
+            if inst != "PIN" and pin == "A" and (BUFFERS.match(master) or INVERTERS.match(master)) and depth < 64:
                 found += loads(net_of.get((inst, "Y")), parity ^ bool(INVERTERS.match(master)), depth + 1)
             else:
                 found.append((inst, pin, parity))
         return found
+
+    # Trace each chain of a hardened block from the top's scan input to its scan output.
+    for scan_in, block, block_in, block_out, scan_out in target.get("block_chains", []):
+        entered = (block, block_in, 0) in loads(net_of.get(("PIN", scan_in)))
+        left = ("PIN", scan_out, 0) in loads(net_of.get((block, block_out)))
+        check(entered and left, f"chain {scan_in} to {scan_out} runs through {block}"
+              + ("" if entered and left else f" ({'enters' if entered else 'does not enter'}, "
+                                               f"{'leaves' if left else 'does not leave'})"))
 
     scan_cells = {name for name, master in masters.items() if SCAN_CELLS.match(master)}
     chained = set()
@@ -232,6 +245,7 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--stage", choices=sorted(UTILIZATION_WINDOW), default="placed")
     parser.add_argument("--setting", action="append", default=[], help="NAME=VALUE of the flow's settings")
     arguments = parser.parse_args()
 
@@ -275,8 +289,9 @@ def main():
                     for component in placed
                     if component["master"] in macros and macros[component["master"]]["class"] != "CORE SPACER")
     utilization = 100.0 * cell_area / core_area if core_area else 0.0
-    low = target["utilization"] - UTILIZATION_SHORTFALL
-    high = target["utilization"] + UTILIZATION_GROWTH
+    shortfall, growth = UTILIZATION_WINDOW[arguments.stage]
+    low = target["utilization"] - shortfall
+    high = target["utilization"] + growth
     check(core_area > 0 and low <= utilization <= high,
           f"utilization {utilization:.1f}% of a {core_area:.0f} um2 core lies within {low:.0f}% to {high:.0f}%")
     width = die[2] - die[0]
@@ -314,19 +329,23 @@ def main():
           f"power grid reaches {top_special}, at most {grid_top}")
 
     # Keep-outs
-    wanted_keep_outs = target["keep_outs"] if isinstance(target["keep_outs"], int) else len(target["keep_outs"])
-    check(len(layout["blockages"]) == wanted_keep_outs,
-          f"{len(layout['blockages'])} placement keep-outs ({wanted_keep_outs} planned)")
+    hard = [box for box in layout["blockages"] if not box[4]]
+    check(len(hard) == target["keep_outs"], f"{len(hard)} hard placement keep-outs ({target['keep_outs']} planned)")
+    block_names = {component["name"] for component in placed
+                   if macros.get(component["master"], {}).get("class") == "BLOCK"}
+    haloed = {name for name in re.findall(r"COMPONENT\s+(\S+)", layout.get("blockage_text", ""))}
+    bare = sorted(block_names - haloed)
+    check(not bare, f"every macro has a halo ({len(block_names) - len(bare)} of {len(block_names)})")
     inside = []
     for component in placed:
+        if component["name"] in block_names:
+            continue
         size = macros.get(component["master"], {}).get("size")
         if not size:
             continue
         x, y = component["at"]
         # Soft halos round macros admit buffers, so only hard keep-outs must stay empty.
-        for box in layout["blockages"]:
-            if box[4]:
-                continue
+        for box in hard:
             if x < box[2] and x + size[0] > box[0] and y < box[3] and y + size[1] > box[1]:
                 inside.append(component["name"])
     check(not inside, f"no cell in a keep-out ({len(inside)} are)")

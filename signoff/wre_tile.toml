@@ -16,14 +16,17 @@ sdc = ["constraints/wre_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/wre_tile_shift.sdc"]
 
-# The SRAMs of the rest of the design, which the top's bench simulates around the tile
+# The SRAMs of the rest of the design, which the top's bench simulates around the tile, with Liberty without the
+# platform's placeholder power (make macro-views writes the copies)
 [[macro]]
 name = "fakeram7_256x256"
 model = ["rtl/macros/fakeram7_256x256.sv"]
+lib = { typical = "build/macros/fakeram7_256x256.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
+lib = { typical = "build/macros/fakeregfile_128x64.lib" }
 
 # Budgets at the spine edge, derived in the design specification (tile boundary)
 [[timing.port]]

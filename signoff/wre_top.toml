@@ -16,13 +16,17 @@ sdc = ["constraints/wre_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/wre_top_shift.sdc"]
 
+# The SRAMs, each with its own model, and Liberty without the platform's placeholder power, since the
+# specification gives 4 mW an SRAM (make macro-views writes the copies)
 [[macro]]
 name = "fakeram7_256x256"
 model = ["rtl/macros/fakeram7_256x256.sv"]
+lib = { typical = "build/macros/fakeram7_256x256.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
+lib = { typical = "build/macros/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "wre_tile"

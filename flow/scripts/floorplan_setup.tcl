@@ -29,7 +29,8 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site getWidth] / $microns}]
 set row_height [expr {[$site getHeight] / $microns}]
-set core_area [expr {$cell_area * 100.0 / $::env(TARGET_UTILIZATION)}]
+# Allow for the buffers, resizing and clock tree that the layout adds to the netlist.
+set core_area [expr {$cell_area * $::env(CORE_AREA_GROWTH) * 100.0 / $::env(TARGET_UTILIZATION)}]
 set aspect $::env(CORE_ASPECT_RATIO)
 set width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
 set height [expr {ceil($width * $aspect / $row_height) * $row_height}]
@@ -41,5 +42,5 @@ set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 unset -nocomplain ::env(CORE_UTILIZATION)
 
-puts [format "Core size: %.1f um2 of cells (%d flip-flops as scan cells) at %s%% gives a core of %.3f x %.3f um" \
-    $cell_area $flops $::env(TARGET_UTILIZATION) $width $height]
+puts [format "Core size: %.1f um2 of cells (%d flip-flops as scan cells), grown by %s, at %s%% gives a core of %.3f x %.3f um" \
+    $cell_area $flops $::env(CORE_AREA_GROWTH) $::env(TARGET_UTILIZATION) $width $height]

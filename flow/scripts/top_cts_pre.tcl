@@ -17,5 +17,5 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clocks: [llength $::top_sram_clock_pins] clock pins taken off their nets before the tree"
 
-# Root clock cells at the middle of their registers, as at every level
-source $::env(FLOW_SCRIPTS)/cts_root.tcl
+# The top's clock gates and its clock muxes stay where placement put them. Each mux drives several gates, so
+# moving it beside one of them, as the tile does with its single root gate, would stretch the others' trunks.

@@ -41,7 +41,8 @@ proc gcd {a b} {
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 set step [expr {$site_width * $row_height / [gcd $site_width $row_height] / $microns}]
-set content [expr {$cell_area + $macro_area}]
+# Allow for the buffers, resizing and clock tree that the layout adds to the cells.
+set content [expr {$cell_area * $::env(CORE_AREA_GROWTH) + $macro_area}]
 set side [expr {ceil(sqrt($content * 100.0 / $::env(TARGET_UTILIZATION)) / $step) * $step}]
 set margin [expr {ceil($::env(CORE_MARGIN) / $step) * $step}]
 

@@ -13,6 +13,9 @@ export FLOW_SDC = $(SDC_FILE)
 # Floorplan
 # The core is sized from the netlist, flip-flops counted at the size of their scan twins.
 export TARGET_UTILIZATION = 62
+# The routed tile came to 69.2% on a core sized at 62% of the scan netlist's area (run R5), so the core is sized for
+# 12% more cell area than the netlist has.
+export CORE_AREA_GROWTH = 1.12
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_tile.tcl
 export MAX_ROUTING_LAYER = M6
 

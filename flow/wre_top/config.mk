@@ -36,6 +36,8 @@ export GDS_ALLOW_EMPTY = fake.*
 # Floorplan
 # The square core holds cells and macros at the target utilization; the bands are derived from it.
 export TARGET_UTILIZATION = 60
+# Placement, timing repair and the tree add about a tenth to the top's cell area.
+export CORE_AREA_GROWTH = 1.10
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_outline.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
 # The macro placer keeps cells out of a halo round each macro; the bands already leave channels, so the halo
@@ -44,6 +46,7 @@ export MACRO_PLACE_HALO = 2 2
 export TOP_TILE_CHANNEL = 10
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/top_tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+FLOORPLAN_MORE_SCRIPTS = $(FLOW_SCRIPTS)/top_bumps.tcl
 export MAX_ROUTING_LAYER = M7
 
 # Power grid above M7 and the bump array
@@ -66,12 +69,29 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.60
+# The stock placement stage repairs only slew and capacitance; the top's spine paths need timing repair before the
+# tree to be judged at placement.
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # Clock tree
+# Estimate clock wires as M5, where the tree is routed, in every stage from here on.
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
+# Bound the skew, or the tree builder spends it on timing, and build the tree of super-low-threshold buffers as in
+# the tile. The tiles' clock pins count with the insertion delay of their views.
+CTS_BUFFERS = $(foreach size,8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
+export CTS_ARGS = -max_skew 30 -max_slew 60 -buf_list {$(CTS_BUFFERS)}
 # The hooks take the SRAM clock pins off the tree and hang them back on it, around the steps that every level runs.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_post.tcl
+
+# Hold margin as in the tile, for the difference between the stage's own timing and sign-off's
+export HOLD_SLACK_MARGIN = 6
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_setup.tcl
+# Fill with regular-threshold cells alone; the platform's list also holds the leakier low-threshold decaps.
+export FILL_CELLS = $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_R)
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl

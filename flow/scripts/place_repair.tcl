@@ -1,0 +1,22 @@
+# Timing repair after placement
+
+# Repair setup on placement estimates, with ideal clocks, and legalize again.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the slack and the threshold-voltage mix that the stage hands on.
+foreach corner $::env(CORNERS) {
+    puts [format "Placement repair: %s worst setup slack %.1f ps, total negative %.1f ps" $corner \
+        [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner]]
+}
+set counts [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> flavor]} {
+        dict incr counts $flavor
+    }
+}
+puts "Placement repair: cells by threshold voltage [dict get $counts]"

@@ -1,0 +1,198 @@
+# Netlist simulations in Poppy: scan chain flush, memory BIST and four-state reset
+
+SHELL := /bin/bash
+BUILD_DIR ?= build
+NETSIM_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+comma := ,
+
+POPPY ?= poppy
+LAYPNR ?= /usr/local/bin/laypnr
+NETSIM_PYTHON ?= python3
+NETSIM_THREADS ?= 4
+NETSIM_SEED ?= 1
+NETSIM_WALL ?= 1800
+NETSIM_DIR = $(BUILD_DIR)/netsim
+
+# Netlists and SRAM models
+NETSIM_TILE_NETLIST ?= $(BUILD_DIR)/wre_tile/final/wre_tile.v
+NETSIM_TOP_NETLIST ?= $(BUILD_DIR)/wre_top/final/wre_top.v
+NETSIM_INSTRUCTION_MODEL ?= rtl/macros/fakeram7_256x256.sv
+NETSIM_VECTOR_MODEL ?= rtl/macros/fakeregfile_128x64.sv
+NETSIM_SRAMS = -v $(NETSIM_INSTRUCTION_MODEL) -v $(NETSIM_VECTOR_MODEL)
+
+# A run of a bad input writes into its own folder.
+NETSIM_VARIANT ?=
+
+.PHONY: netsim-cells netlist-top-placed sim-chains-tile sim-chains-top sim-bist-top sim-reset-x-tile \
+    sim-reset-x-top sim-netlists test-netlist-sims
+
+# ==== Cell models
+
+# The kit has Verilog models of its regular-threshold cells only. The low and super-low threshold cells have the
+# same functions, so run-time copies under their names stand in for them, without the shared primitives.
+NETSIM_KIT_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+NETSIM_CELLS = $(NETSIM_DIR)/cells
+NETSIM_MODELS = $(NETSIM_CELLS)/models.f
+
+netsim-cells: $(NETSIM_MODELS)
+
+$(NETSIM_MODELS): $(NETSIM_KIT_MODELS)
+	@test -n "$(NETSIM_KIT_MODELS)" || { echo "netsim: FAIL, no cell models under \$$FLOW_HOME/platforms/asap7"; exit 1; }
+	@mkdir -p $(NETSIM_CELLS)
+	@rm -f $@.new
+	@for model in $(NETSIM_KIT_MODELS); do \
+	    echo "-v $$model" >>$@.new; \
+	    for vt in L SL; do \
+	        copy=$(NETSIM_CELLS)/$$(basename $$model .v)_$$vt.v; \
+	        sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model >$$copy; \
+	        echo "-v $$copy" >>$@.new; \
+	    done; \
+	done
+	@mv $@.new $@
+	@echo "netsim: cell models of $(words $(NETSIM_KIT_MODELS)) kit files, with low and super-low threshold copies"
+
+# ==== Placed top
+
+# Write the top's netlist from its placed database, for runs before its final netlist exists.
+NETSIM_TOP_PLACED = $(NETSIM_DIR)/top-placed/wre_top.v
+
+netlist-top-placed:
+	@mkdir -p $(dir $(NETSIM_TOP_PLACED))
+	ODB_FILE=$(BUILD_DIR)/wre_top/orfs/results/asap7/wre_top/base/3_place.odb NETLIST_FILE=$(NETSIM_TOP_PLACED) \
+	    PHYSICAL_CELLS="TAPCELL* FILLER* DECAP*" \
+	    $(LAYPNR) -exit -no_init -threads $(NETSIM_THREADS) tools/equivalence/write_netlist.tcl \
+	    >$(dir $(NETSIM_TOP_PLACED))/write_netlist.log 2>&1
+	@echo "netlist-top-placed: $(NETSIM_TOP_PLACED)"
+
+# ==== Simulation
+
+# Fail with a clear line where an input file is missing.
+# $(1) file, $(2) run
+netsim_need = test -f $(1) || { echo "$(2): FAIL, $(1) is missing; run the flow first"; exit 1; }
+
+# Simulate one bench, print its log as it runs, and judge it by the exit code and the bench's closing line.
+# The shell variable status may hold an earlier step's failure.
+# $(1) run, $(2) top module, $(3) sources and options, $(4) prefix of the closing line
+define netsim_simulate
+	start=$$(date +%s); \
+	set -o pipefail; \
+	timeout $(NETSIM_WALL) $(POPPY) sim -f $(NETSIM_MODELS) $(3) --top $(2) -nospecify \
+	    --threads $(NETSIM_THREADS) --seed $(NETSIM_SEED) 2>&1 | tee $(NETSIM_DIR)/$(1)/sim.log; \
+	simulator=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$simulator -eq 0 ] && grep -q "^$(4): PASS" $(NETSIM_DIR)/$(1)/sim.log && [ $${status:-0} -eq 0 ]; then \
+	    echo "$(1): PASS, simulated in $$seconds s"; \
+	else \
+	    echo "$(1): FAIL, simulated in $$seconds s (simulator exit $$simulator)"; \
+	    exit 1; \
+	fi
+endef
+
+# Chain flush: the chains are traced first, and the bench checks every traced chain even where another fails.
+NETSIM_CHAIN_BENCH = tb/netlist/wre_net_chain_check.sv
+
+sim-chains-tile: $(NETSIM_MODELS)
+	@$(call netsim_need,$(NETSIM_TILE_NETLIST),$@)
+	@mkdir -p $(NETSIM_DIR)/chains-tile$(NETSIM_VARIANT)
+	@status=0; \
+	$(NETSIM_PYTHON) scripts/trace_chains.py --level tile --out $(NETSIM_DIR)/chains-tile$(NETSIM_VARIANT)/chains.svh \
+	    $(NETSIM_TILE_NETLIST) || status=1; \
+	test -f $(NETSIM_DIR)/chains-tile$(NETSIM_VARIANT)/chains.svh || exit 1; \
+	$(call netsim_simulate,chains-tile$(NETSIM_VARIANT),wre_net_chains_tile_tb, \
+	    $(NETSIM_CHAIN_BENCH) tb/netlist/wre_net_chains_tile_tb.sv +incdir+$(NETSIM_DIR)/chains-tile$(NETSIM_VARIANT) \
+	    -v $(NETSIM_TILE_NETLIST),chain flush wre_tile)
+
+sim-chains-top: $(NETSIM_MODELS)
+	@$(call netsim_need,$(NETSIM_TILE_NETLIST),$@)
+	@$(call netsim_need,$(NETSIM_TOP_NETLIST),$@)
+	@mkdir -p $(NETSIM_DIR)/chains-top$(NETSIM_VARIANT)
+	@status=0; \
+	$(NETSIM_PYTHON) scripts/trace_chains.py --level top --tile-netlist $(NETSIM_TILE_NETLIST) \
+	    --out $(NETSIM_DIR)/chains-top$(NETSIM_VARIANT)/chains.svh $(NETSIM_TOP_NETLIST) || status=1; \
+	test -f $(NETSIM_DIR)/chains-top$(NETSIM_VARIANT)/chains.svh || exit 1; \
+	$(call netsim_simulate,chains-top$(NETSIM_VARIANT),wre_net_chains_top_tb, \
+	    $(NETSIM_CHAIN_BENCH) tb/netlist/wre_net_chains_top_tb.sv +incdir+$(NETSIM_DIR)/chains-top$(NETSIM_VARIANT) \
+	    -v $(NETSIM_TOP_NETLIST) -v $(NETSIM_TILE_NETLIST) $(NETSIM_SRAMS),chain flush wre_top)
+
+# Memory BIST over the AHB-Lite port, with the tiles as their netlist
+NETSIM_BIST_BENCH = tb/wre_tb_pkg.sv tb/wre_tb_ahb_master.sv tb/netlist/wre_net_sram_pkg.sv \
+    tb/netlist/wre_net_sram_probe.sv tb/netlist/wre_net_bist_top_tb.sv
+
+sim-bist-top: $(NETSIM_MODELS)
+	@$(call netsim_need,$(NETSIM_TILE_NETLIST),$@)
+	@$(call netsim_need,$(NETSIM_TOP_NETLIST),$@)
+	@mkdir -p $(NETSIM_DIR)/bist-top$(NETSIM_VARIANT)
+	@$(call netsim_simulate,bist-top$(NETSIM_VARIANT),wre_net_bist_top_tb, \
+	    $(NETSIM_BIST_BENCH) -v $(NETSIM_TOP_NETLIST) -v $(NETSIM_TILE_NETLIST) $(NETSIM_SRAMS),memory BIST wre_top)
+
+# Four-state reset from an unknown state; the top runs with both resets, then with hresetn alone.
+sim-reset-x-tile: $(NETSIM_MODELS)
+	@$(call netsim_need,$(NETSIM_TILE_NETLIST),$@)
+	@mkdir -p $(NETSIM_DIR)/reset-x-tile$(NETSIM_VARIANT)
+	@$(call netsim_simulate,reset-x-tile$(NETSIM_VARIANT),wre_net_reset_tile_tb, \
+	    tb/netlist/wre_net_reset_tile_tb.sv -v $(NETSIM_TILE_NETLIST),reset-x wre_tile)
+
+sim-reset-x-top: $(NETSIM_MODELS)
+	@$(call netsim_need,$(NETSIM_TILE_NETLIST),$@)
+	@$(call netsim_need,$(NETSIM_TOP_NETLIST),$@)
+	@for resets in both hresetn; do \
+	    mkdir -p $(NETSIM_DIR)/reset-x-top-$$resets$(NETSIM_VARIANT); \
+	    ( $(call netsim_simulate,reset-x-top-$$resets$(NETSIM_VARIANT),wre_net_reset_top_tb, \
+	        tb/netlist/wre_net_reset_top_tb.sv -v $(NETSIM_TOP_NETLIST) -v $(NETSIM_TILE_NETLIST) $(NETSIM_SRAMS) \
+	        +resets=$$resets,reset-x wre_top) ) || exit 1; \
+	done
+
+# Run every simulation, and fail at the end if any failed.
+sim-netlists:
+	@failed=""; \
+	for run in sim-chains-tile sim-chains-top sim-bist-top sim-reset-x-tile sim-reset-x-top; do \
+	    $(NETSIM_MAKE) $$run || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sim-netlists: FAIL:$$failed"; exit 1; fi; \
+	echo "sim-netlists: PASS"
+
+# ==== Bad inputs
+
+# Each simulation must fail on its bad input from tests/cases, with the failure named in its closing lines.
+NETSIM_BAD = $(NETSIM_DIR)/bad
+
+# Apply a sed script to a copy and require the named number of changed lines.
+# $(1) sed script, $(2) source, $(3) copy, $(4) changed lines
+define netsim_bad_copy
+	@$(call netsim_need,$(2),test-netlist-sims)
+	@mkdir -p $(dir $(3))
+	@sed -f $(1) $(2) >$(3)
+	@changed=$$(diff $(2) $(3) | grep -c '^>'); \
+	if [ "$$changed" -ne $(4) ]; then \
+	    echo "test-netlist-sims: FAIL, $(notdir $(1)) changed $$changed lines of $(2), not $(4)"; exit 1; \
+	fi
+endef
+
+# Run one simulation on bad inputs and require its failure.
+# $(1) target, $(2) variables, $(3) log, $(4) expected line
+define netsim_bad_run
+	@if $(NETSIM_MAKE) $(1) NETSIM_VARIANT=-bad $(2); then \
+	    echo "test-netlist-sims: FAIL, $(1) passed on its bad input"; exit 1; \
+	fi
+	@grep -q "$(4)" $(3) || { echo "test-netlist-sims: FAIL, $(1) failed without '$(4)'"; exit 1; }
+	@echo "test-netlist-sims: $(1) failed on its bad input, as required"
+endef
+
+test-netlist-sims: $(NETSIM_MODELS)
+	$(call netsim_bad_copy,tests/cases/netlist_chain_scan_enable_tied.sed,$(NETSIM_TILE_NETLIST), \
+	    $(NETSIM_BAD)/chains/wre_tile.v,1)
+	$(call netsim_bad_run,sim-chains-tile,NETSIM_TILE_NETLIST=$(NETSIM_BAD)/chains/wre_tile.v, \
+	    $(NETSIM_DIR)/chains-tile-bad/sim.log,chain flush wre_tile: FAIL$(comma) 1 of 4 chains failed)
+	$(call netsim_bad_copy,tests/cases/netlist_bist_stuck_bit.sed,$(NETSIM_VECTOR_MODEL), \
+	    $(NETSIM_BAD)/bist/fakeregfile_128x64.sv,2)
+	$(call netsim_bad_copy,tests/cases/netlist_bist_stuck_bit.sed,$(NETSIM_TOP_NETLIST),$(NETSIM_BAD)/bist/wre_top.v,1)
+	$(call netsim_bad_run,sim-bist-top,NETSIM_TOP_NETLIST=$(NETSIM_BAD)/bist/wre_top.v \
+	    NETSIM_VECTOR_MODEL=$(NETSIM_BAD)/bist/fakeregfile_128x64.sv, \
+	    $(NETSIM_DIR)/bist-top-bad/sim.log,BIST_FAIL names the vector bank 13)
+	$(call netsim_bad_copy,tests/cases/netlist_reset_lost.sed,$(NETSIM_TILE_NETLIST),$(NETSIM_BAD)/reset/wre_tile.v,1)
+	$(call netsim_bad_run,sim-reset-x-tile,NETSIM_TILE_NETLIST=$(NETSIM_BAD)/reset/wre_tile.v, \
+	    $(NETSIM_DIR)/reset-x-tile-bad/sim.log,reset-x wre_tile: FAIL$(comma) unknown after reset: err)
+	$(call netsim_bad_copy,tests/cases/netlist_reset_lost.sed,$(NETSIM_TOP_NETLIST),$(NETSIM_BAD)/reset/wre_top.v,1)
+	$(call netsim_bad_run,sim-reset-x-top,NETSIM_TOP_NETLIST=$(NETSIM_BAD)/reset/wre_top.v, \
+	    $(NETSIM_DIR)/reset-x-top-both-bad/sim.log,reset-x wre_top: FAIL$(comma) unknown after reset: ld_ready)
+	@echo "test-netlist-sims: PASS, every simulation failed on its bad input"

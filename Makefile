@@ -111,3 +111,4 @@ test-measure:
 	@echo "test-measure: PASS, every bad input was rejected"
 
 include tools/equivalence.mk
+include tools/netlist_sim.mk

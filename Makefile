@@ -112,3 +112,4 @@ test-measure:
 
 include tools/equivalence.mk
 include tools/netlist_sim.mk
+include tools/flat_timing.mk

@@ -80,10 +80,11 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 # the tile. The tiles' clock pins count with the insertion delay of their views.
 CTS_BUFFERS = $(foreach size,8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
 export CTS_ARGS = -max_skew 30 -max_slew 60 -buf_list {$(CTS_BUFFERS)}
-# The hooks take the SRAM clock pins off the tree and hang them back on it, around the steps that every level runs.
+# The SRAM clock pins stay on the tree as sinks of their own. Hanging them on the nearest buffer's input after the
+# tree, to clock them ahead of the registers, loaded trunk nets with long stubs and spread the registers' clock
+# from 137 to 957 ps (run R8); balanced with the registers, the SRAMs' hold repairs with few buffers.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_pre.tcl
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_post.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 
 # Hold margin as in the tile, for the difference between the stage's own timing and sign-off's
 export HOLD_SLACK_MARGIN = 6

@@ -35,6 +35,11 @@ CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
 MACRO_NAMES ?=
 MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib) $(BLOCK_LIBS)
+# A hardened block has a timing view a corner; the slow one serves synthesis and the slow corner.
+BLOCK_LIBS_typical ?= $(BLOCK_LIBS)
+BLOCK_LIBS_fast ?= $(BLOCK_LIBS)
+MACRO_LIBS_typical = $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib) $(BLOCK_LIBS_typical)
+MACRO_LIBS_fast = $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib) $(BLOCK_LIBS_fast)
 MACRO_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef) $(BLOCK_LEFS)
 
 # Each stage keeps a stamp of its inputs' content and its settings, and runs again only when that changes.
@@ -65,7 +70,7 @@ stage_settings = $(strip $(foreach name,$(sort $(patsubst $(1):%,%,$(filter $(1)
     $(patsubst all:%,%,$(filter all:%,$(ORFS_STAGE_VARIABLES))) $(2)), \
     $(if $(filter undefined,$(origin $(name))),,$(name)='$($(name))')))
 FORCE:
-.PHONY: FORCE synth floorplan place cts grt route final views def picture picture-routed report-congestion \
+.PHONY: FORCE synth floorplan place cts grt route eco final views def picture picture-routed report-congestion \
     check-floorplan check-final test-check-floorplan
 
 # ==== Synthesis
@@ -193,16 +198,37 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route
 
 route: $(RESULTS)/5_route.odb
 
+# ==== Repair on the routed level: the last setup, hold and limit misses and the router's markers, as a stage of
+# its own on the routed database; the final stage starts from its result.
+ECO_SCRIPTS = $(PROJECT_ROOT)/tools/eco.tcl $(RC_SCRIPT) $(FLOW_SDC)
+
+$(STAMPS)/eco: $(RESULTS)/5_route.odb FORCE
+	$(call refresh_stamp,$@,$(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS),$(call settings_of,HOLD_SLACK_MARGIN FLOW_DONT_USE MACRO_LIBS MACRO_LIBS_fast))
+
+$(RESULTS)/5_4_eco.odb: $(STAMPS)/eco
+	@echo "eco of $(DESIGN_NAME) in $(RESULTS)"
+	@start=$$(date +%s); ODB_IN=$(RESULTS)/5_3_fillcell.odb ODB_OUT=$@ FLOW_SDC=$(FLOW_SDC) RC_TCL=$(RC_SCRIPT) \
+	LIBS_SLOW="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" LIBS_FAST="$(FAST_CELL_LIBS) $(MACRO_LIBS_fast)" \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
+	$(LAYPNR) -exit -no_init -threads $(THREADS) $(PROJECT_ROOT)/tools/eco.tcl >$(LEVEL_DIR)/eco.log 2>&1 \
+	    || { tail -n 40 $(LEVEL_DIR)/eco.log; echo "eco failed, see $(LEVEL_DIR)/eco.log"; exit 1; }; \
+	echo "eco took $$(( $$(date +%s) - start )) s"
+	@grep -h "^Routed repair:" $(LEVEL_DIR)/eco.log
+
+eco: $(RESULTS)/5_4_eco.odb
+
 # The final stage writes the database, DEF, netlist and SPEF; the stream joins the DEF and the cells' GDS, each
 # cell kept as an instance, with the platform's layer map.
 FINAL_DIR = $(LEVEL_DIR)/final
 FINAL_FILES = $(addprefix $(FINAL_DIR)/$(DESIGN_NAME),.def .gds .v .spef .sdc)
 FINAL_SCRIPTS = $(PRE_FINAL_REPORT_TCL) $(POST_FINAL_REPORT_TCL) $(LAYER_PARASITICS_FILE)
 
-$(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
-	$(call refresh_stamp,$@,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FINAL_SCRIPTS),$(call stage_settings,final,$(LAYOUT_SETTINGS)))
+$(STAMPS)/final: $(RESULTS)/5_4_eco.odb FORCE
+	$(call refresh_stamp,$@,$(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.sdc $(FINAL_SCRIPTS),$(call stage_settings,final,$(LAYOUT_SETTINGS)))
 
+# The final steps read the routed database under its stock name, so the repaired one takes its place.
 $(FINAL_FILES) &: $(STAMPS)/final
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	$(call run_orfs,final,do-finish do-gds)
 	@mkdir -p $(FINAL_DIR)
 	@for kind in def gds v spef sdc; do cp $(RESULTS)/6_final.$$kind $(FINAL_DIR)/$(DESIGN_NAME).$$kind; done
@@ -230,7 +256,7 @@ tree_built = $(if $(filter place,$(1)),0,1)
 # $(1) stage, $(2) mode
 define report_stage
 	@ODB_FILE=$(call stage_odb,$(1)) SDC=$(PROJECT_ROOT)/constraints/$(DESIGN_NAME)_$(2).sdc \
-	LIBS_SLOW="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" LIBS_FAST="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
+	LIBS_SLOW="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" LIBS_FAST="$(FAST_CELL_LIBS) $(MACRO_LIBS_fast)" \
 	RC_TCL=$(RC_SCRIPT) FASTROUTE_TCL=$(FASTROUTE_SCRIPT) GRT_SETUP_TCL=$(PRE_GLOBAL_ROUTE_TCL) \
 	PARASITICS=$(STAGE_PARASITICS_$(1)) \
 	SPEF_FILE=$(FINAL_DIR)/$(DESIGN_NAME).spef CLOCK_TREE_BUILT=$(call tree_built,$(1)) \
@@ -262,8 +288,8 @@ report-congestion: $(RESULTS)/3_place.odb
 # tree), and the cell area that hold repair added.
 CLOCK_CORNERS = slow typical fast
 CORNER_LIBS_slow = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
-CORNER_LIBS_typical = $(TYPICAL_CELL_LIBS) $(MACRO_LIBS)
-CORNER_LIBS_fast = $(FAST_CELL_LIBS) $(MACRO_LIBS)
+CORNER_LIBS_typical = $(TYPICAL_CELL_LIBS) $(MACRO_LIBS_typical)
+CORNER_LIBS_fast = $(FAST_CELL_LIBS) $(MACRO_LIBS_fast)
 
 report-clock: $(FINAL_FILES)
 	@for mode in $(MODES); do for corner in $(CLOCK_CORNERS); do \
@@ -290,7 +316,7 @@ VIEW_FILES = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(
 VIEW_INPUTS = $(STAGE_DATABASE_$(VIEWS_STAGE)) $(call stage_odb,$(VIEWS_STAGE))
 
 $(STAMPS)/views: $(VIEW_INPUTS) FORCE
-	$(call refresh_stamp,$@,$(sort $(VIEW_INPUTS)) $(VIEWS_SDC) $(FLOW_SCRIPTS)/write_views.tcl,$(call settings_of,VIEWS_STAGE ASAP7_USE_VT MACRO_LIBS))
+	$(call refresh_stamp,$@,$(sort $(VIEW_INPUTS)) $(VIEWS_SDC) $(FLOW_SCRIPTS)/write_views.tcl,$(call settings_of,VIEWS_STAGE ASAP7_USE_VT MACRO_LIBS MACRO_LIBS_typical MACRO_LIBS_fast))
 
 # Write one view.
 # $(1) lef or corner, $(2) file
@@ -312,6 +338,11 @@ $(VIEW_FILES) &: $(STAMPS)/views
 	    else rm -f $(VIEWS_DIR)/$(DESIGN_NAME).gds; fi
 
 views: $(VIEW_FILES)
+
+# Sign-off's feed points under the bumps of the routed level's grid, committed beside its configuration
+power-sources: $(FINAL_DIR)/$(DESIGN_NAME).def
+	tclsh $(FLOW_SCRIPTS)/top_bumps.tcl $< $(LEVEL_DIR)/bumps
+	cp $(LEVEL_DIR)/bumps/sources.toml $(PROJECT_ROOT)/signoff/$(DESIGN_NAME).sources.toml
 
 # ==== Pictures and DEF
 

@@ -3,10 +3,10 @@
 SHELL := /bin/bash
 BUILD_DIR ?= build
 LEVEL_MAKE = $(MAKE) --no-print-directory -f tools/flow.mk BUILD_DIR=$(BUILD_DIR)
-STAGES = synth floorplan place cts grt route final views report-place report-cts report-grt report-final report-clock \
+STAGES = synth floorplan place cts grt route eco final views power-sources report-place report-cts report-grt report-final report-clock \
     picture picture-routed def check-floorplan check-final
 
-.PHONY: help tile top macro-views lane-counts test-check-floorplan test-measure measure-tile ci signoff-function \
+.PHONY: help tile top signoff measure-top macro-views lane-counts test-check-floorplan test-measure measure-tile ci signoff-function \
     $(addsuffix -tile,$(STAGES)) $(addsuffix -top,$(STAGES))
 
 help:
@@ -33,10 +33,14 @@ help:
 	@echo
 	@echo "Top (wre_top), output in build/wre_top/, with the tile's views from build/wre_tile/views/:"
 	@echo "  make STAGE-top             the same stages as the tile's (synth, floorplan, place, report-place, ...)"
-	@echo "  make top                   synthesis, floorplan and placement, placed timing, pictures and floorplan check"
+	@echo "  make top                   synthesis to GDS and views, with reports, pictures, checks and the bumps' feed points"
 	@echo
 	@echo "Checks:"
 	@echo "  make ci                    the continuous-integration run (scripts/ci.sh), the project's test command"
+	@echo "  make signoff               both levels to GDS, sign-off of each level and variant, own checks (scripts/signoff.sh)"
+	@echo "  make measure-top           SLVT share, hold-buffer area, utilization and scan chains of the routed top"
+	@echo "  make flat-timing           timing of the top with its eight tiles flat, both modes, SS and FF"
+	@echo "  make sim-netlists          chain flush, BIST and four-state reset on the final netlists"
 	@echo "  make signoff-function      sign-off of function (bench, coverage, mutants) at both levels"
 	@echo "  make measure-tile          SLVT share, hold-buffer area, utilization and scan chains of the routed tile"
 	@echo "  make equiv                 equivalence of each level's last netlist with its RTL"
@@ -65,8 +69,8 @@ $(addsuffix -top,$(STAGES)): %-top:
 	$(LEVEL_MAKE) LEVEL=wre_top $*
 
 top: views-tile
-	$(LEVEL_MAKE) LEVEL=wre_top place report-place picture
-	-$(LEVEL_MAKE) LEVEL=wre_top check-floorplan
+	$(LEVEL_MAKE) LEVEL=wre_top place report-place picture check-floorplan final views report-final report-clock \
+	    picture-routed check-final power-sources
 
 # Measurements of the routed tile
 TILE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -84,6 +88,19 @@ $(BUILD_DIR)/macros/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/s
 	python3 scripts/strip_macro_power.py $< $@
 
 macro-views: $(MACRO_VIEWS)
+
+# Measurements of the routed top
+TOP_LEFS = $(TILE_LEFS) $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_256x256.lef fakeregfile_128x64.lef) \
+    $(BUILD_DIR)/wre_tile/views/wre_tile.lef
+
+measure-top: final-top
+	python3 scripts/measure_cells.py --level top --def $(BUILD_DIR)/wre_top/final/wre_top.def --lef $(TOP_LEFS) --tolerance 8
+	python3 scripts/measure_scan.py --level top --tile-netlist $(BUILD_DIR)/wre_tile/final/wre_tile.v \
+	    $(BUILD_DIR)/wre_top/final/wre_top.v
+
+# Every level from a clean checkout to GDS, sign-off of each level and variant, and the project's own checks
+signoff: macro-views
+	scripts/signoff.sh
 
 # Sign-off of function at both levels
 signoff-function: macro-views

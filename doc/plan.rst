@@ -141,9 +141,9 @@ c-1    the scheduler arbitrates the banks and registers each bank's read control
 c      the word is at the tile's port (D), and the bank samples its read address at the end of the cycle
 c+1    the bank's output settles, and stage 1 selects one of 16 banks within each half and registers it
 c+2    stage 2 selects the half and registers the word in the spine below the tile
-c+3    ``opd_word`` crosses the memory row into the tile's fetch register
-c+4    the fetched halves are written into the window
-c+5    a word issued in ``c+4`` reads them in its R stage
+c+3    ``opd_word`` crosses the memory row into the tile, which writes the fetched halves into the window
+       at the end of the cycle
+c+4    a word issued in ``c+4`` reads them in its R stage
 =====  ==========================================================================================
 
 The fetch-to-use distance is therefore 4 cycles. Each of the three register stages before the tile has a reason:
@@ -277,8 +277,9 @@ The interface specifies the resets in its section "Resets", with their minimum l
 - Reset assertion is synchronized as well. ``ld_ready`` falls from its register one cycle before the load logic enters
   reset, so no beat is taken while the logic behind the port is in reset.
 - Each tile's ``rst_n`` comes from its own register, placed next to the tile.
-- In ``hclk``, ``hresetn`` resets the AHB unit through a two-stage reset synchronizer, and ``rst_n`` synchronized
-  into ``hclk`` clears the ``hclk`` halves of every handshake with the core.
+- In ``hclk``, ``hresetn`` resets the AHB unit through a two-stage reset synchronizer, and the core's own reset,
+  synchronized into ``hclk``, clears the ``hclk`` halves of every handshake with the core. A reset through either
+  input therefore shows in ``CORE_RESET``.
 
 Every register uses a synchronous reset or none, except the reset synchronizers, because the scan flip-flops of ASAP7
 have no asynchronous reset.
@@ -371,8 +372,8 @@ Path                                Top side (357 ps)                     Tile s
 ==================================  ====================================  =====================================
 ``ins_*``, ``clk_en``, ``rst_n``    scheduler or reset register in the    up to 75 um to the D stage, with the
                                     spine, across the 84 um memory row    slot decode
-``opd_*``                           crossbar stage 2 in the spine,        up to 75 um to the fetch register
-                                    across the memory row
+``opd_*``                           crossbar stage 2 in the spine,        up to 75 um to the window's write
+                                    across the memory row                 enables
 ``res_*``, ``err``                  across the memory row to the          W-stage port registers, up to 75 um
                                     bank write or error register          to the port
 ==================================  ====================================  =====================================
@@ -450,12 +451,13 @@ Item                    Tile (4 lanes)     Top                       Whole block
 cells                   30,000             34,000                    274,000                     specification
 scan flip-flops         about 2,500        about 4,500 to 6,000      about 24,500 to 26,000      derived above
 area                    5,625 um2 core     about 134,000 um2 core                                derived above
-first synthesis         pending, runs/     pending, runs/                                        run record
+first synthesis         19,800 cells,      35,276 cells,             193,676 cells,              runs R1, R6
+                        2,835 flip-flops   about 7,400 flip-flops    about 30,080 flip-flops
 ======================  =================  ========================  ==========================  =================
 
-The figures of the "first synthesis" row come from the first synthesis record in runs/, which gives the cell count and
-scan flip-flops of the tile at four lanes and of the top, and are entered here when that record exists. ``LANES`` is
-then set from 4 and 2 to come nearest 30,000 cells a tile. If the tile is still off with ``LANES`` set, the planned
+The "first synthesis" row comes from the synthesis records in the runs. ``LANES`` was set from 4 and 2 to come
+nearest 30,000 cells a tile, and 4 is nearest. The tile's flip-flops came out above the estimate and the top's
+above its range, so the top's share of scan flip-flops, about 24.6%, is close to the quarter that bounds it. If the tile is still off with ``LANES`` set, the planned
 size is corrected, never padded. Each level fits the sign-off command's capacity of about 110,000 synthesized cells,
 and the specification's cell ceilings are twice each estimate.
 

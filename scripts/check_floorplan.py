@@ -27,8 +27,8 @@ TARGETS = {
         "supply_pin_layer": None,
         "grid_top_layer": "M9",
         # A soft halo round each of the 48 macros, and hard blockages over the 6 channel pieces beside the memory and
-        # tile rows.
-        "keep_outs": 6,
+        # tile rows and over the 8 strips between tiles and memories.
+        "keep_outs": 14,
         "macro_orientations": {
             "wre_tile": ["N", "FS"],
             "fakeram7_256x256": ["N", "FS"],

@@ -2,6 +2,16 @@
 include = "signoff/wre_tile.limits.toml"
 design = "designs/wre_tile.json"
 patience = 2
+name = "wre_tile$variant"
+
+# Power and drop run on the sustained workload; a variant each gives them for shift and for idle:
+#   signoff run signoff/wre_tile.toml --only power,ir -D variant=-shift -D run=test=shift -D window=shift -D power_mode=shift
+#   signoff run signoff/wre_tile.toml --only power -D variant=-idle -D run=test=idle -D window=idle
+[vars]
+variant = ""
+run = "test=workload"
+window = "steady"
+power_mode = "func"
 
 [files]
 synth = "build/wre_tile/synth/wre_tile.v"
@@ -50,3 +60,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# Activity for power and drop: the named run, inside the window that its FIGURE lines mark
+[power]
+workload = "$run"
+from_ns = "${window}_start_ns"
+to_ns = "${window}_end_ns"
+mode = "$power_mode"

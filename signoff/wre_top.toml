@@ -2,6 +2,16 @@
 include = "signoff/wre_top.limits.toml"
 design = "designs/wre_top.json"
 patience = 4
+name = "wre_top$variant"
+
+# Power and drop run on the sustained workload; a variant each gives them for shift and for idle:
+#   signoff run signoff/wre_top.toml --only power,ir -D variant=-shift -D run=test=shift -D window=shift -D power_mode=shift
+#   signoff run signoff/wre_top.toml --only power -D variant=-idle -D run=test=idle -D window=idle
+[vars]
+variant = ""
+run = "test=workload"
+window = "steady"
+power_mode = "func"
 
 [files]
 synth = "build/wre_top/synth/wre_top.v"
@@ -70,3 +80,10 @@ scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
 reason = "asynchronous resets, each taken into both clock domains through its own synchronizer"
+
+# Activity for power and drop: the named run, inside the window that its FIGURE lines mark
+[power]
+workload = "$run"
+from_ns = "${window}_start_ns"
+to_ns = "${window}_end_ns"
+mode = "$power_mode"

@@ -57,14 +57,15 @@ proc up_to_sites {length site_width} {
     expr {ceil($length / $site_width - 1e-6) * $site_width}
 }
 
-# Columns: a tile above its instruction bank and four vector banks, with equal gaps between the vector banks
-# for the wires to their pins. The instruction bank and the first vector bank stand back to back, 10 sites
-# apart so that place_macro can put their pins on the tracks. The column is as wide as the tile, or as the
-# memories with gaps of 2 um where they are wider.
+# Columns: a tile above its instruction bank and its four vector banks, which stand in two stacks of two. The
+# instruction bank and the first stack stand back to back, 10 sites apart so that place_macro can put their pins
+# on the tracks; the gap between the stacks takes the wires to the first stack's pins. Four banks side by side
+# left gaps of 1.5 um, and the router could not reach the pins in them. The column is as wide as the tile, or
+# as the memories with a gap of 10 um where they are wider.
 set back_gap [expr {10 * $site_width}]
-set memory_width [expr {$imem_width + $back_gap + 4 * $vmem_width}]
-set column_width [expr {max($tile_width, $memory_width + 3 * 2.0)}]
-set vmem_gap [on_sites [expr {($column_width - $memory_width) / 3}] $site_width]
+set memory_width [expr {$imem_width + $back_gap + 2 * $vmem_width}]
+set column_width [expr {max($tile_width, $memory_width + 10.0)}]
+set vmem_gap [on_sites [expr {$column_width - $memory_width}] $site_width]
 set channel $::env(TOP_TILE_CHANNEL)
 set row_end [on_sites [expr {($core_width - 4 * $column_width - 3 * $channel) / 2}] $site_width]
 if {$row_end < $channel} {
@@ -97,17 +98,20 @@ for {set column 0} {$column < 4} {incr column} {
     set x [expr {$row_end + $column * ($column_width + $channel)}]
     set tile_x [on_sites [expr {$x + ($column_width - $tile_width) / 2}] $site_width]
     set vmem_x [expr {$x + $imem_width + $back_gap}]
-    foreach {tile y tile_orientation imem_y imem_orientation vmem_y vmem_orientation} [list \
-        $column $north_tile_y R0 $north_memory_y R0 $north_memory_y MY \
+    # Each stack grows away from the spine, its banks two rows apart.
+    set stack_step [expr {$vmem_height + $strip}]
+    foreach {tile y tile_orientation imem_y imem_orientation vmem_y vmem_step vmem_orientation} [list \
+        $column $north_tile_y R0 $north_memory_y R0 $north_memory_y $stack_step MY \
         [expr {$column + 4}] $south_tile_y MX [expr {$south_memory_top - $imem_height}] MX \
-        [expr {$south_memory_top - $vmem_height}] R180] {
+        [expr {$south_memory_top - $vmem_height}] [expr {-$stack_step}] R180] {
         place_fixed [dict get $tiles $tile] $tile_x $y $tile_orientation $core_x $core_y
         place_fixed [dict get $instruction_banks $tile] $x [on_sites $imem_y $row_height] $imem_orientation \
             $core_x $core_y
         for {set home 0} {$home < 4} {incr home} {
+            set stack [expr {$home / 2}]
             place_fixed [dict get $vector_banks [expr {4 * $tile + $home}]] \
-                [up_to_sites [expr {$vmem_x + $home * ($vmem_width + $vmem_gap)}] $site_width] \
-                [on_sites $vmem_y $row_height] $vmem_orientation $core_x $core_y
+                [up_to_sites [expr {$vmem_x + $stack * ($vmem_width + $vmem_gap)}] $site_width] \
+                [on_sites [expr {$vmem_y + ($home % 2) * $vmem_step}] $row_height] $vmem_orientation $core_x $core_y
         }
     }
 }
@@ -123,6 +127,17 @@ for {set column 0} {$column < 3} {incr column} {
     set east [expr {$west + $channel}]
     micron_box $block $west $core_y $east [expr {$core_y + $south_memory_top}] $microns
     micron_box $block $west [expr {$core_y + $north_memory_y}] $east [expr {$core_y + $core_height}] $microns
+}
+
+# Keep the strips between the tiles and the memory rows free of cells too. Each tile's 500 pins face its strip,
+# and cells there left the router more wires than tracks at the tiles' edges.
+for {set column 0} {$column < 4} {incr column} {
+    set west [expr {$core_x + $row_end + $column * ($column_width + $channel)}]
+    set east [expr {$west + $column_width}]
+    micron_box $block $west [expr {$core_y + $tile_height}] $east [expr {$core_y + $south_memory_top - $imem_height}] \
+        $microns
+    micron_box $block $west [expr {$core_y + $north_memory_y + $imem_height}] $east [expr {$core_y + $north_tile_y}] \
+        $microns
 }
 
 puts [format "Top bands (um from the core's south-west corner): tiles %.3f x %.3f, columns of %.3f with vector bank\

@@ -25,6 +25,8 @@ export TILE_LIB_TYPICAL = $(TILE_VIEWS)/wre_tile_typical.lib
 export TILE_LIB_FAST = $(TILE_VIEWS)/wre_tile_fast.lib
 BLOCK_LEFS = $(TILE_LEF)
 BLOCK_LIBS = $(TILE_LIB_SLOW)
+BLOCK_LIBS_typical = $(TILE_LIB_TYPICAL)
+BLOCK_LIBS_fast = $(TILE_LIB_FAST)
 SRAM_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef) $(TILE_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_LIB_SLOW)
@@ -68,7 +70,9 @@ export TOP_ACTIVITY = 0.2
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
-export PLACE_DENSITY = 0.60
+# The spine holds the top's cells at a low density: at 0.60 clusters of muxes beside the tiles' and the SRAMs' pins
+# left the router more wires than tracks (run R8).
+export PLACE_DENSITY = 0.45
 # The stock placement stage repairs only slew and capacitance; the top's spine paths need timing repair before the
 # tree to be judged at placement.
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
@@ -91,6 +95,8 @@ export HOLD_SLACK_MARGIN = 6
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_setup.tcl
+# The router's passes stop with some hundred markers at the crowded tile edges; its finishing step mends them.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_finish.tcl
 # Fill with regular-threshold cells alone; the platform's list also holds the leakier low-threshold decaps.
 export FILL_CELLS = $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_R)
 
@@ -102,6 +108,9 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl
 export SCAN_CHAIN_PORTS = $(foreach chain,32 33 34 35,scan_in[$(chain)] scan_out[$(chain)])
 export SCAN_PORT_EDGE = north
 export SCAN_EXCLUDE = *_sync.stage?0?* *_sync.stage??0??*
+
+# Views
+VIEWS_SDC = $(PROJECT_ROOT)/constraints/wre_top_views.sdc
 
 # Sign-off modes timed by the reports
 MODES = func shift

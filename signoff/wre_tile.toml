@@ -67,3 +67,14 @@ workload = "$run"
 from_ns = "${window}_start_ns"
 to_ns = "${window}_end_ns"
 mode = "$power_mode"
+
+# Instruction fields that the scheduler alone reads: each slot's level-start bit and the fetch source, which the
+# tile needs only for the slots and halves that the window writes
+[[allow]]
+what = "unread_input"
+names = ["ins_word[17]", "ins_word[18]", "ins_word[19]", "ins_word[20]", "ins_word[21]", "ins_word[22]",
+    "ins_word[23]", "ins_word[24]", "ins_word[61]", "ins_word[80]", "ins_word[81]", "ins_word[82]",
+    "ins_word[83]", "ins_word[125]", "ins_word[151]", "ins_word[152]", "ins_word[189]", "ins_word[208]",
+    "ins_word[209]", "ins_word[210]", "ins_word[211]", "ins_word[212]", "ins_word[213]", "ins_word[214]",
+    "ins_word[215]", "ins_word[216]", "ins_word[253]"]
+reason = "the scheduler reads these instruction bits (level start, fetch bank and tile); the tile's decode does not need them"

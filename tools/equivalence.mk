@@ -83,11 +83,12 @@ EQUIV_RECORDED = $(VERILOG_FILES) $(SYNTH_NETLIST) \
 
 # Scan
 # From placement on the chains are stitched: scan_en is held at 0 and the scan outputs leave both designs. The
-# top's RTL ties the tiles' scan inputs to 0, and only the stitched netlist feeds them from scan_in[31:0], so
-# those inputs are held at 0 too. Its RTL does not read them, which the checker refuses without no_guess: false.
+# top's RTL feeds the tiles' scan inputs from scan_in[31:0] in both designs; its own chains' inputs, scan_in[35:32],
+# reach only the stitched netlist, so they are held at 0 too. Its RTL does not read them, which the checker refuses
+# without no_guess: false.
 EQUIV_SCAN_OUTPUTS = scan_out
 EQUIV_SCAN_HELD_wre_tile = scan_en=0
-EQUIV_SCAN_HELD_wre_top = scan_en=0 $(foreach bit,$(shell seq 0 31),scan_in[$(bit)]=0)
+EQUIV_SCAN_HELD_wre_top = scan_en=0 $(foreach bit,32 33 34 35,scan_in[$(bit)]=0)
 EQUIV_SCAN_NO_GUESS_wre_tile = --no-guess
 
 # Another netlist file, instead of the flow's, and a name for its check

@@ -6,7 +6,7 @@ LEVEL_MAKE = $(MAKE) --no-print-directory -f tools/flow.mk BUILD_DIR=$(BUILD_DIR
 STAGES = synth floorplan place cts grt route eco final views power-sources report-place report-cts report-grt report-final report-clock \
     picture picture-routed def check-floorplan check-final
 
-.PHONY: help tile top signoff measure-top macro-views lane-counts test-check-floorplan test-measure measure-tile ci signoff-function \
+.PHONY: help tile top check-top signoff measure-top macro-views lane-counts test-check-floorplan test-measure measure-tile ci signoff-function \
     $(addsuffix -tile,$(STAGES)) $(addsuffix -top,$(STAGES))
 
 help:
@@ -38,6 +38,7 @@ help:
 	@echo "Checks:"
 	@echo "  make ci                    the continuous-integration run (scripts/ci.sh), the project's test command"
 	@echo "  make signoff               both levels to GDS, sign-off of each level and variant, own checks (scripts/signoff.sh)"
+	@echo "  make check-top             clock slew, hold buffers and floorplan targets of the routed top"
 	@echo "  make measure-top           SLVT share, hold-buffer area, utilization and scan chains of the routed top"
 	@echo "  make flat-timing           timing of the top with its eight tiles flat, both modes, SS and FF"
 	@echo "  make sim-netlists          chain flush, BIST and four-state reset on the final netlists"
@@ -69,8 +70,13 @@ $(addsuffix -top,$(STAGES)): %-top:
 	$(LEVEL_MAKE) LEVEL=wre_top $*
 
 top: views-tile
-	$(LEVEL_MAKE) LEVEL=wre_top place report-place picture check-floorplan final views report-final report-clock \
-	    picture-routed check-final power-sources
+	$(LEVEL_MAKE) LEVEL=wre_top place report-place picture check-floorplan final views report-final picture-routed \
+	    power-sources
+
+# The routed top's own checks: clock slew and hold buffers, and the floorplan targets
+check-top: top
+	$(LEVEL_MAKE) LEVEL=wre_top report-clock
+	$(LEVEL_MAKE) LEVEL=wre_top check-final
 
 # Measurements of the routed tile
 TILE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \

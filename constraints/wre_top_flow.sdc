@@ -40,6 +40,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fa
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# Bound fanout for the flow alone, so that wide nets such as the 32 write-mask pins of a vector bank get buffer
+# trees before timing repair; repair left them as chains of buffers along the SRAM's pins, 550 ps long.
+set_max_fanout 16 [current_design]
 
 # Port budgets
 source /opt/signoff/sdc.tcl

@@ -104,9 +104,11 @@ covering test or run is in the repository yet.
      - With the SRAM clocks balanced to their drivers, each of the 6,736 SRAM inputs needed one or two hold buffers
        at FF (50 ps hold against about 40 ps of clock-to-output), 9% to 17% of the top's cell area against 7%.
      - serious
-     - The SRAM clock pins hang on the register tree about 30 ps early, within the 120 ps skew limit.
-     - hold-buffer area script after routing, at both levels
-     - planned
+     - Planned: the SRAM clock pins hang on the register tree about 30 ps early. Hung on the nearest trunk buffer
+       after the tree, they spread the top's registers from 137 to 957 ps (runs, R8), so they stay on the tree as
+       sinks of their own, balanced with the registers. Hold repair then added 1.21% of the top's cell area.
+     - hold-buffer area of the routed top (runs, R8); flat timing of the hierarchy
+     - run: 1.21% of cell area, SRAM clocks 8 ps from the registers' mean (flat timing, SS)
    * - R12
      - At 4 mW for each SRAM alone, the top's drop came to about 1.8% on the 50 um bump array, over its 1.6% share,
        while the tile's 0.8% was four times a block's usual own drop.

@@ -149,7 +149,7 @@ c+4    a word issued in ``c+4`` reads them in its R stage
 The fetch-to-use distance is therefore 4 cycles. Each of the three register stages before the tile has a reason:
 
 - In ``c+1`` the SRAM alone takes 218 ps, 240 ps with the 10% derate of its typical-only view. With 21 ps of
-  uncertainty and the SRAM clock 30 ps early, about 480 ps remain for a 16-to-1 select across half the die.
+  uncertainty, about 450 ps remain for a 16-to-1 select across half the die.
 - A flat 32-to-1 select would bring every bank's word to both sides of the die's middle. That is 2,048 bank bits
   across the spine's cut, about 2,600 wires with the load and readback buses, against about 1,640 horizontal tracks
   on M4 and M6 in the 45 um spine. The two halves send only partial results across, 4 x 64 bits each way, so
@@ -259,13 +259,12 @@ and the descriptor registers. Every clock gate at both levels takes ``scan_en`` 
 shifts.
 
 The top's clock tree balances the tiles' clock pins, which carry each tile's own insertion delay, against the top's
-registers, because core clock skew must stay within 120 ps across the hierarchy. The SRAM clock pins are hung on the
-register tree after it is built, about 30 ps ahead of the registers that drive them. At the fast corner a register's
-clock-to-output is about 40 ps against the SRAM's 50 ps hold and 8 ps of uncertainty. Balanced SRAM clocks would leave
-each of the 6,736 SRAM inputs about 20 ps short, and the hold buffers would exceed the specification's 7% of cell
-area. With the SRAM clocks 30 ps early the inputs have about 10 ps of margin, and the paths out of the SRAMs gain the
-same 30 ps. The 30 ps counts within the 120 ps, which leaves 90 ps for the spread between the top's registers and the
-registers inside the tiles.
+registers, because core clock skew must stay within 120 ps across the hierarchy. The SRAM clock pins are sinks of the
+same tree, balanced with the registers. The review had planned to hang them about 30 ps early, after the tree was
+built, so that the SRAM inputs would need fewer hold buffers (50 ps of hold against about 40 ps of a register's
+clock-to-output at FF). Hung on the nearest buffers of a built tree, their 25 fF pins and long stubs slowed the trunk
+and spread the top's registers over 800 ps, while with the SRAMs balanced the hold buffers came to about 1.2% of the
+top's cell area (runs, R8).
 
 Resets
 ~~~~~~

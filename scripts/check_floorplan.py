@@ -166,9 +166,7 @@ def read_def(path):
                               for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)]
     special_layers = set(re.findall(r"(?:ROUTED|NEW|FIXED)\s+(M\d)", "\n".join(
         match.group(0) for match in re.finditer(r"^\s*SPECIALNETS.*?^\s*END SPECIALNETS", text, re.S | re.M))))
-    blockage_text = " ".join(" ".join(words) for words in def_statements(text, "BLOCKAGES"))
     return {"die": die, "rows": rows, "components": components, "pins": pins, "blockages": blockages,
-            "blockage_text": blockage_text,
             "special_layers": special_layers, "nets": nets}
 
 
@@ -333,12 +331,23 @@ def main():
     check(len(hard) == target["keep_outs"], f"{len(hard)} hard placement keep-outs ({target['keep_outs']} planned)")
     block_names = {component["name"] for component in placed
                    if macros.get(component["master"], {}).get("class") == "BLOCK"}
-    haloed = {name for name in re.findall(r"COMPONENT\s+(\S+)", layout.get("blockage_text", ""))}
-    bare = sorted(block_names - haloed)
+    # A halo is a soft keep-out that encloses its macro.
+    soft = [box for box in layout["blockages"] if box[4]]
+    bare = []
+    for component in placed:
+        if component["name"] not in block_names:
+            continue
+        width, height = macros[component["master"]]["size"]
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x, y = component["at"]
+        if not any(box[0] < x and box[1] < y and box[2] > x + width and box[3] > y + height for box in soft):
+            bare.append(component["name"])
     check(not bare, f"every macro has a halo ({len(block_names) - len(bare)} of {len(block_names)})")
     inside = []
     for component in placed:
-        if component["name"] in block_names:
+        # Macros and well taps may stand in a keep-out, which bars only logic.
+        if component["name"] in block_names or macros.get(component["master"], {}).get("class") == "CORE WELLTAP":
             continue
         size = macros.get(component["master"], {}).get("size")
         if not size:

@@ -43,30 +43,34 @@ function_top=$!
 step flow-tile make tile
 
 # Self-tests of the project's checks, which read the tile's netlist
-step check-scripts make test-check-floorplan test-measure test-equiv-bad
+step check-scripts make test-check-floorplan test-measure test-equiv-bad test-flat-timing
 step measure-tile make measure-tile
 step early-tile signoff run signoff/wre_tile.toml --early build/wre_tile/placed.def --out "$out/so-early-tile" &
 early_tile=$!
 step equivalence-tile make equiv-tile &
 equivalence_tile=$!
-step layout-tile signoff run signoff/wre_tile.toml \
-    --only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,placement,macros,grid,routing,antenna \
-    --out "$out/so-layout-tile"
+LAYOUT_GROUPS=corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,placement,macros,grid,routing,antenna
+step layout-tile signoff run signoff/wre_tile.toml --only "$LAYOUT_GROUPS" --out "$out/so-layout-tile"
 
-# Layout of the top, as far as it goes
+# Layout of the top through detailed routing, with the tile's views
 step flow-top make top
-step floorplan_top make check-floorplan-top
+step check-top make check-top
+step measure-top make measure-top
 step early-top signoff run signoff/wre_top.toml --early build/wre_top/placed.def --out "$out/so-early-top" &
 early_top=$!
+step layout-top signoff run signoff/wre_top.toml --only "$LAYOUT_GROUPS" --out "$out/so-layout-top"
 
-# Equivalence of the top's last netlist with its RTL
+# Netlist simulations of the final netlists, and their bad inputs
+step netlist-simulations make sim-netlists test-netlist-sims
+
+# Equivalence of the top's routed netlist with its RTL
 step equivalence_top make equiv-top
 
 wait "$function_tile" "$function_top" "$early_tile" "$equivalence_tile" "$early_top"
 
 # Tally; a step that left no result failed
 for name in function-tile function-top flow-tile check-scripts measure-tile early-tile equivalence-tile layout-tile \
-    flow-top floorplan_top early-top equivalence_top; do
+    flow-top check-top measure-top early-top layout-top netlist-simulations equivalence_top; do
     [ -f "$out/$name.result" ] || echo failed >"$out/$name.result"
 done
 passed=$(grep -l "^passed" "$out"/*.result | wc -l)

@@ -2,6 +2,7 @@
 """Idle standard-cell power against full-load power."""
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -66,11 +67,31 @@ def read_report(path):
     return groups
 
 
+def read_figures(path):
+    """Return the power of each group in W from a sign-off report.json, in the groups of a power summary."""
+    try:
+        with open(path) as report:
+            figures = json.load(report).get("figures", {})
+    except (OSError, ValueError) as error:
+        raise InputError(f"{path}: cannot be read as a sign-off report ({error})")
+    needed = ("power_mw", "sequential_power_mw", "combinational_power_mw", "clock_power_mw", "macro_power_mw")
+    missing = [name for name in needed if not isinstance(figures.get(name), (int, float))]
+    if missing:
+        raise InputError(f"{path}: the sign-off report has no figure {', '.join(missing)}")
+    groups = {"Sequential": figures["sequential_power_mw"] / 1e3, "Combinational": figures["combinational_power_mw"] / 1e3,
+              "Clock": figures["clock_power_mw"] / 1e3, "Macro": figures["macro_power_mw"] / 1e3,
+              "Pad": figures.get("pad_power_mw", 0.0) / 1e3}
+    if abs(sum(groups.values()) - figures["power_mw"] / 1e3) > SUM_TOLERANCE * max(figures["power_mw"] / 1e3, 1e-15):
+        raise InputError(f"{path}: the groups add up to {1e3 * sum(groups.values()):.4g} mW and power_mw is "
+                         f"{figures['power_mw']:.4g} mW")
+    return groups
+
+
 def cell_power(paths, label):
     """Return the standard-cell power in mW summed over the reports, printing each."""
     summed = 0.0
     for path in paths:
-        groups = read_report(path)
+        groups = read_figures(path) if path.endswith(".json") else read_report(path)
         cells = 1e3 * sum(groups.get(name, 0.0) for name in CELL_GROUPS)
         parts = ", ".join(f"{name.lower()} {1e3 * groups.get(name, 0.0):.4g}" for name in CELL_GROUPS)
         left_out = ", ".join(f"{name.lower()} {1e3 * groups.get(name, 0.0):.4g}" for name in EXCLUDED_GROUPS)
@@ -82,7 +103,8 @@ def cell_power(paths, label):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--idle", nargs="+", required=True,
-                        help="power summaries of the idle run: one flat report, or the top's and every tile's")
+                        help="power summaries (report_power) or sign-off reports (report.json) of the idle run: "
+                             "one flat report, or the top's and every tile's")
     parser.add_argument("--full", nargs="+", required=True,
                         help="power summaries of the full-load run, for the same levels")
     arguments = parser.parse_args()

@@ -22,6 +22,7 @@ step() {
 # Layout of both levels
 step tile make tile BUILD_DIR="$BUILD_DIR"
 step top make top BUILD_DIR="$BUILD_DIR"
+step check-top make check-top BUILD_DIR="$BUILD_DIR"
 
 # Sign-off of each level, then its shift and idle variants
 for level in wre_tile wre_top; do
@@ -40,7 +41,7 @@ step netlist-simulations make sim-netlists BUILD_DIR="$BUILD_DIR"
 step equivalence make equiv BUILD_DIR="$BUILD_DIR"
 for level in wre_tile wre_top; do
     step "$level-idle-power" python3 scripts/measure_power.py \
-        --idle "$BUILD_DIR/signoff/$level-idle/power/report.txt" --full "$BUILD_DIR/signoff/$level/power/report.txt"
+        --idle "$BUILD_DIR/signoff/$level-idle/report.json" --full "$BUILD_DIR/signoff/$level/report.json"
 done
 
 if [ ${#failed[@]} -eq 0 ]; then

@@ -1,5 +1,5 @@
 # Katoomba-WRE top: sign-off configuration
-include = "signoff/wre_top.limits.toml"
+include = ["signoff/wre_top.limits.toml", "signoff/wre_top.sources.toml"]
 design = "designs/wre_top.json"
 patience = 4
 name = "wre_top$variant"

@@ -20,8 +20,12 @@ foreach clock [all_clocks] {
     set early {}
     set late {}
     foreach pin [all_registers -clock $clock -clock_pins] {
-        lappend early [get_property $pin arrival_min_rise]
-        lappend late [get_property $pin arrival_max_rise]
+        set min [get_property $pin arrival_min_rise]
+        set max [get_property $pin arrival_max_rise]
+        # Skip pins that the clock does not reach in this mode, such as a shift clock held by case analysis.
+        if {![string is double -strict $min] || ![string is double -strict $max] || abs($max) > 1e6} continue
+        lappend early $min
+        lappend late $max
     }
     if {![llength $late]} continue
     set mean [expr {([tcl::mathop::+ {*}$early] + [tcl::mathop::+ {*}$late]) / (2.0 * [llength $late])}]
@@ -53,6 +57,8 @@ while {[llength $nets]} {
         lappend pins $name
         if {![$iterm isInputSignal]} continue
         if {[get_property [get_pins $name] is_register_clock]} continue
+        # A macro's clock pin ends the walk; the macro's outputs are data.
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
         foreach output [[$iterm getInst] getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                 lappend pins "[[$output getInst] getName]/[[$output getMTerm] getName]"

@@ -116,6 +116,17 @@ for {set column 0} {$column < 4} {incr column} {
     }
 }
 
+# Halos: a soft keep-out round each macro, as wide as the flow's halo setting, which admits only buffers
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set halo [odb::dbBlockage_create $block [expr {[$box xMin] - round($halo_x * $microns)}] \
+        [expr {[$box yMin] - round($halo_y * $microns)}] [expr {[$box xMax] + round($halo_x * $microns)}] \
+        [expr {[$box yMax] + round($halo_y * $microns)}]]
+    $halo setSoft
+}
+
 # Keep the channels between the columns free of cells beside the memory and tile rows, for the wires to the
 # instruction banks' pins that face them.
 proc micron_box {block x0 y0 x1 y1 microns} {

@@ -83,7 +83,9 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 # Bound the skew, or the tree builder spends it on timing, and build the tree of super-low-threshold buffers as in
 # the tile. The tiles' clock pins count with the insertion delay of their views.
 CTS_BUFFERS = $(foreach size,8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
-export CTS_ARGS = -max_skew 30 -max_slew 60 -buf_list {$(CTS_BUFFERS)}
+# Buffer the trunk every 60 um: the clock port's net to the tiles' clock pins and the muxes reached 103 ps of slew
+# at the typical corner without it.
+export CTS_ARGS = -max_skew 30 -max_slew 60 -distance_between_buffers 60 -buf_list {$(CTS_BUFFERS)}
 # The SRAM clock pins stay on the tree as sinks of their own. Hanging them on the nearest buffer's input after the
 # tree, to clock them ahead of the registers, loaded trunk nets with long stubs and spread the registers' clock
 # from 137 to 957 ps (run R8); balanced with the registers, the SRAMs' hold repairs with few buffers.

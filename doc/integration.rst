@@ -1,0 +1,500 @@
+Katoomba-WRE integration notes
+==============================
+
+Katoomba-WRE is the waveform reconstruction engine of an emulation trace ASIC. You place it as one hard block,
+``wre_top``, for each trace-memory channel. The ASIC carries four of them. An engine contains eight hardened
+gate-evaluation tiles (``wre_tile``, instances ``u_tile0`` to ``u_tile7``) and 40 SRAMs. It is built in ASAP7 for
+1.4 GHz at the SS corner (0.63 V, 100 C). The engine takes loads from the trace-memory controller on a 256-bit
+stream, sends selected nets to the host DMA on a second 256-bit stream, and is configured and started over a 32-bit
+AHB-Lite port.
+
+The ports, formats, registers and resets are specified in the Katoomba-WRE interface. The floorplan, clocking and
+budgets are derived in the Katoomba-WRE design specification. These notes give what you need to place, connect,
+time, power and test the engine.
+
+The engine is not signed off yet. Slack, utilization, clock latency and the other figures measured on the layout
+are kept in the run table (Katoomba-WRE runs) and in the table "Targets and results" of the README. Take them from
+there for the build that you receive.
+
+Views
+-----
+
+The views are built by make from a checkout of the repository. The tile is built first, because the top is
+synthesized and laid out with the tile's views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 32 32 16
+
+   * - View
+     - Tile
+     - Top
+     - Make target
+   * - GDS
+     - ``build/wre_tile/final/wre_tile.gds``
+     - ``build/wre_top/final/wre_top.gds``
+     - ``final-tile``, ``final-top``
+   * - DEF
+     - ``build/wre_tile/final/wre_tile.def``
+     - ``build/wre_top/final/wre_top.def``
+     - ``final-tile``, ``final-top``
+   * - Netlist
+     - ``build/wre_tile/final/wre_tile.v``
+     - ``build/wre_top/final/wre_top.v``
+     - ``final-tile``, ``final-top``
+   * - SPEF
+     - ``build/wre_tile/final/wre_tile.spef``
+     - ``build/wre_top/final/wre_top.spef``
+     - ``final-tile``, ``final-top``
+   * - SDC of the layout
+     - ``build/wre_tile/final/wre_tile.sdc``
+     - ``build/wre_top/final/wre_top.sdc``
+     - ``final-tile``, ``final-top``
+   * - LEF abstract
+     - ``build/wre_tile/views/wre_tile.lef``
+     - ``build/wre_top/views/wre_top.lef``
+     - ``views-tile``, ``views-top``
+   * - Liberty, one file a corner
+     - ``build/wre_tile/views/wre_tile_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``build/wre_top/views/wre_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``views-tile``, ``views-top``
+   * - SDC, functional mode
+     - ``constraints/wre_tile_func.sdc``
+     - ``constraints/wre_top_func.sdc``
+     - in the repository
+   * - SDC, shift mode
+     - ``constraints/wre_tile_shift.sdc``
+     - ``constraints/wre_top_shift.sdc``
+     - in the repository
+
+Run ``make tile`` to take the tile from synthesis to its views, with its reports and checks. Then run
+``make final-top`` and ``make views-top``. The top's views are written by the same step as the tile's, with the same
+rules. A stage runs again only when the content of its inputs or its settings change, and ``make help`` lists
+the targets. With ``VIEWS_STAGE=place`` or ``VIEWS_STAGE=cts`` the step writes early views from that database,
+without GDS, and their timing is an estimate.
+
+The views step writes the abstract and then one Liberty model for each corner (slow, typical and fast), each in a
+session of its own with only that corner's libraries loaded. The models are written from the final database and its
+SPEF, against constraints that hold only the clocks and their groups. They carry no driving cell, load, uncertainty
+or derate, because a driving cell would be counted into every arc and the derates would be applied a second time at
+your level. Source latency is set to 0, and the internal clock latency of the level is in the arcs. Apply your own
+drivers, loads, uncertainty and on-chip variation when you read the models.
+
+The SDC in ``final/`` is the constraint set that the layout ended with, which times functional and shift paths
+together for repair. Time the engine by mode with the two mode files of the repository.
+
+Note these points when you assemble the chip:
+
+- The SRAMs are the ASAP7 platform's memory models, ``fakeram7_256x256`` for the instruction banks and
+  ``fakeregfile_128x64`` for the vector banks. They have a typical Liberty view only and no layout. The engine's
+  constraints derate their arcs by 10%, and figures that rest on them are estimates. The top's GDS holds their cells
+  empty, and the memories' layouts must be merged under those names.
+- The top's netlist and SPEF end at the tile boundary. For flat analysis, read the tile's netlist and SPEF for each
+  of the eight tile instances. ``make flat-timing`` does this in both modes at the slow and fast corners, each in a
+  session of its own, and checks the core clock skew across the hierarchy. With ``FLAT_TOP=place`` it times the
+  placed top before routing, and its figures are estimates.
+
+Outline and pins
+----------------
+
+The outline is square and sized for 60% utilization. The eight tiles sit in two rows, tiles 0 to 3 in the north row
+and 4 to 7 in the south row, with a horizontal spine through the middle of the die. Data flows west to east along the
+spine. The abstract gives the outline's size.
+
+Signals route on M1 to M7 inside the engine, and M8 and M9 carry only its power grid. Leave the area over the engine
+free of your own routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 54 12
+
+   * - Edge and place
+     - Layer
+     - Ports
+     - Pins
+   * - west, at the spine's end
+     - M4
+     - ``ld_valid``, ``ld_data``, ``ld_last``, ``ld_ready``
+     - 259
+   * - east, at the spine's end
+     - M4
+     - ``wf_valid``, ``wf_data``, ``wf_last``, ``wf_ready``
+     - 259
+   * - north, over the west row end
+     - M5
+     - ``scan_clk_g0``, ``scan_clk_g2``, ``scan_in`` and ``scan_out`` of chains 0 to 7 and 16 to 23
+     - 34
+   * - north, over the channel between tiles 0 and 1
+     - M5
+     - AHB-Lite inputs except ``ahb_hwdata``
+     - 28
+   * - north, over the channel between tiles 1 and 2
+     - M5
+     - ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``test_mode``, ``scan_en``, ``scan_clk_g4``, ``ahb_hreadyout``,
+       ``ahb_hresp``, ``ahb_hrdata``, ``ahb_irq``, ``scan_in`` and ``scan_out`` of chains 32 to 35
+     - 50
+   * - north, over the channel between tiles 2 and 3
+     - M5
+     - ``ahb_hwdata``
+     - 32
+   * - north, over the east row end
+     - M5
+     - ``scan_clk_g1``, ``scan_clk_g3``, ``scan_in`` and ``scan_out`` of chains 8 to 15 and 24 to 31
+     - 34
+   * - south
+     -
+     - none
+     - 0
+
+The regions are fixed by the floorplan. The order of the pins within a region is chosen when the pins are placed.
+Take the exact positions from the abstract.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget below is your share of the clock period outside the engine. An input delay is the time from the clock
+edge to the data at the pin, and an output delay is the time from the pin to your capturing register, its setup
+included. Both are measured from the mean arrival of the port's clock at the engine's registers, which leaves the
+engine's clock latency out of your share. The minimum delay is 0 on both sides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 30 20
+
+   * - Ports
+     - Clock
+     - Outside the engine
+     - Mode
+   * - ``ld_valid``, ``ld_data``, ``ld_last`` in, ``ld_ready`` out
+     - ``clk``
+     - 45% of the period, 321.3 ps
+     - functional
+   * - ``wf_valid``, ``wf_data``, ``wf_last`` out, ``wf_ready`` in
+     - ``clk``
+     - 40% of the period, 285.6 ps
+     - functional
+   * - ``ahb_*``, inputs and outputs
+     - ``hclk``
+     - 1 ns of the 2 ns period
+     - functional
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - chain ``i``'s group clock
+     - 50% of the period, 5 ns
+     - shift
+   * - stream and AHB-Lite ports
+     - ``scan_clk_g4``
+     - 50% of the period, 5 ns
+     - shift
+   * - ``scan_en``
+     - ``scan_clk_g0``
+     - changes 0 to 1 ns after the rising edge
+     - shift
+   * - ``rst_n``, ``hresetn``
+     - none
+     - asynchronous, see "Resets"
+     - both
+   * - ``test_mode``
+     - none
+     - static in each mode
+     - both
+
+In functional mode the scan ports carry no data and are not timed. ``scan_en`` is held at 0 there, and it reaches
+the scan enables only through buffers.
+
+The budgets assume that each input, clock inputs included, is driven by a ``BUFx4_ASAP7_75t_R`` and that each
+output drives 5 fF. If your driver is weaker or your load heavier, time the boundary again with your values on the
+engine's Liberty model.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 22 40
+
+   * - Clock
+     - Frequency
+     - Rising edge
+     - Clocks
+   * - ``clk``
+     - 1.4 GHz (714 ps)
+     - 0
+     - the top's core registers and SRAMs, and the eight tiles
+   * - ``hclk``
+     - 500 MHz (2 ns)
+     - asynchronous to ``clk``
+     - the AHB-Lite unit
+   * - ``scan_clk_g0``
+     - 100 MHz (10 ns)
+     - 0 ns
+     - tiles 0 and 1 in shift
+   * - ``scan_clk_g1``
+     - 100 MHz (10 ns)
+     - 2 ns
+     - tiles 2 and 3 in shift
+   * - ``scan_clk_g2``
+     - 100 MHz (10 ns)
+     - 4 ns
+     - tiles 4 and 5 in shift
+   * - ``scan_clk_g3``
+     - 100 MHz (10 ns)
+     - 6 ns
+     - tiles 6 and 7 in shift
+   * - ``scan_clk_g4``
+     - 100 MHz (10 ns)
+     - 8 ns
+     - the top's own registers, core and AHB-Lite side, in shift
+
+The scan clocks have a 50% duty cycle, and their rising edges are given within group 0's period. Each clock
+has 21 ps of setup uncertainty and 8 ps of hold uncertainty, and cell and net delays take a 5% derate, early and
+late. Both modes must close for setup and hold at the SS and FF corners. The typical model serves power analysis.
+
+Clock selection and gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``test_mode`` selects the shift clocks. In the top, one test clock mux passes ``scan_clk_g4`` in place of ``clk`` to
+the top's core registers, and a second passes ``scan_clk_g4`` in place of ``hclk`` to the AHB-Lite side. Each tile
+has its own mux, which passes its group's scan clock (``scan_clk_g0`` for tiles 0 and 1, and so on) in place of
+``clk``. The muxes are plain AND-OR cells and are not glitch-free. Change ``test_mode`` only while the clocks on
+both inputs of each mux are stopped low. The constraints assume that the scan clocks are held low in functional
+mode and ``clk`` is held low in shift mode.
+
+Each tile has one clock gate behind its mux, ahead of all of its registers. The gate opens while the tile's
+``clk_en`` is high, which the scheduler drives from the start of a job to the end of its evaluation, and while the
+tile is in reset. The top gates its wide register groups that share an enable: the scheduler's word registers for
+each tile, the crossbar stages, the readback buffer and the descriptor registers. Every clock gate takes ``scan_en``
+on its test enable, which lets all chains shift. Your clock sees the same load whether the gates are open or closed.
+
+Clock tree and skew
+~~~~~~~~~~~~~~~~~~~
+
+The top's tree starts at the ``clk`` pin. It balances the clock pins of the eight tiles, each counted with the
+tile's insertion delay from its views, against the top's registers. The SRAM clock pins are sinks of the same tree.
+Core clock skew must stay within 120 ps across the hierarchy, between any two registers of the engine, in the top or
+in a tile. The tile's insertion delay and skew, and the skew across the hierarchy, are measured figures, given in the
+run table.
+
+To balance your tree against the engine's, use the engine's Liberty model, which carries the latency from the
+``clk`` pin to the registers in its arcs.
+
+Crossings
+~~~~~~~~~
+
+Treat ``clk`` and ``hclk`` as asynchronous. The crossings between them lie inside the engine and go through
+synchronizers or handshakes that hold their data stable. The engine's constraints give each crossing path one core
+period without clock latency, and no hold check. Keep these exceptions when you merge the engine's constraints into
+yours. The functional clocks and the shift clocks are physically exclusive, because they share the muxes.
+
+Resets
+------
+
+Both resets are asynchronous, active low, and may be asserted at any time, alone or together. Their behaviour is
+specified in the Katoomba-WRE interface, section "Resets".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 11 30 30 18
+
+   * - Reset
+     - Minimum length
+     - Taken in through
+     - Clears
+     - Keeps
+   * - ``rst_n``
+     - 24 ns
+     - three flip-flops into ``clk``, then the core's reset register and one reset register for each tile. The core's
+       reset state reaches ``hclk`` through three more.
+     - the scheduler, crossbar, load, readback and BIST units, every tile, the ``hclk`` halves of every handshake
+       with the core and the status copies
+     - the AHB-Lite registers and the bank contents
+   * - ``hresetn``
+     - 24 ns
+     - a two-stage reset synchronizer in ``hclk``, and three flip-flops into ``clk``
+     - the AHB-Lite unit and all its registers, and everything that ``rst_n`` clears
+     - the bank contents
+
+The 24 ns cover the three-stage synchronizer of each clock domain and the other's (6 ns at ``hclk``), the reset
+pipeline to the tiles and the tiles' root clock gates. Keep ``clk`` and ``hclk`` running while a reset is low,
+because the core enters reset only through its synchronizers. The core enters reset on the fourth or fifth rising
+``clk`` edge after a reset falls, and leaves it on the fourth or fifth edge after the later of the two rises. The
+AHB-Lite unit accepts a transfer from the second rising ``hclk`` edge after ``hresetn`` rises. While it is in reset,
+``ahb_hreadyout`` is high and ``ahb_hresp`` is low.
+
+``ld_ready`` falls one cycle before the core enters reset and rises no earlier than one cycle after it leaves. No
+beat is taken while the load logic is in reset. After each reset of the engine, the trace-memory controller must send
+one NULL packet before any other packet, because the load unit drops beats up to the next ``ld_last``. A waveform
+packet cut by a reset ends without ``wf_last``, and the host DMA must drop it. The host sees the reset as
+``CORE_RESET`` in ``STATUS``.
+
+Power
+-----
+
+The engine has one supply, VDD and VSS, and no power switching. It takes its supply only from the bumps over it,
+through its M9 straps, and has no supply pins on its edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Layer
+     - Tile
+     - Top
+   * - M1, M2
+     - rails along the rows
+     - rails along the rows
+   * - M5, M6
+     - straps at 5.4 um pitch, with the M6 straps as the tile's supply pins
+     - the tile's strap pattern, with M5 straps at 1.08 um pitch over the SRAMs, whose pins are on M4
+   * - M7
+     -
+     - straps at 5.4 um pitch, joined to the tiles' M6 straps
+   * - M8
+     -
+     - VDD and VSS pairs of 2 um straps, every 10 um, centred on the bump rows
+   * - M9
+     -
+     - VDD and VSS pairs of 4 um straps, every 10 um, centred on the bump columns
+
+The bumps form a square array of 50 um pitch, centred on the outline, with as many rows and columns as fit. VDD and
+VSS alternate along both rows and columns, and the south-west bump is VDD. Each 16 um pad lies over a crossing of its
+own net's M8 and M9 straps. Place each engine so that its array falls on the chip's bump grid with these nets, or
+the straps will not meet the bumps.
+
+IR drop
+~~~~~~~
+
+Static IR drop must stay within 3% per rail at 1.25 times the power of the heavier workload. That is 2.4% at the
+workload's own power. The drops of the two levels add, and the 2.4% is shared out between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Level
+     - Share
+     - Path
+   * - tile
+     - 0.6%
+     - from the tile's M6 supply pins to its cells
+   * - top
+     - 1.8%
+     - from the bumps to the tiles' supply pins, the top's cells and the SRAMs, carrying the current of all tiles and
+       SRAMs
+   * - engine
+     - 2.4%
+     - from the bumps to the cells of both levels
+
+The drop is checked separately for full-rate readback (activity from the sustained workload) and for shift
+(activity from the shift simulation). The engine's budget starts at the bumps. The drop in your package, bumps and
+redistribution layer is yours to budget.
+
+Power analysis
+~~~~~~~~~~~~~~
+
+Count 4 mW for each SRAM, 160 mW for the 40 SRAMs of one engine. The platform's SRAM views also charge a placeholder
+energy on each clock edge, which would be added to the 4 mW. ``make macro-views`` writes copies of the two views
+without it in ``build/macros/``, with pins and timing unchanged. Use those copies. The standard-cell power of the
+tile and the top comes from their power runs, with activity from the testbench's sustained workload, idle and shift
+runs. Idle standard-cell power, with the core clock running and no job, must stay within 15% of full-load power. The
+measured figures are in the run table and the README.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - functional
+     - 0
+     - 0
+     - ``clk`` and ``hclk``, scan clocks held low
+   * - shift
+     - 1
+     - free
+     - the five scan clocks, ``clk`` and ``hclk`` held low
+
+The constraints of the shift mode leave ``scan_en`` free. They time both shift (``scan_en`` high) and capture
+(``scan_en`` low) on the scan clocks.
+
+Chains
+~~~~~~
+
+The engine has 36 chains. Chains ``4t`` to ``4t+3`` run through tile ``t`` on ``scan_clk_g<t/2>``, and chains 32 to
+35 run through the top's own logic on ``scan_clk_g4``. No chain leaves its shift group. Synchronizer first stages
+and reset synchronizers are not scanned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 28 36
+
+   * - Chains
+     - Through
+     - Clock
+     - Pins, north edge
+   * - 0 to 7
+     - tiles 0 and 1
+     - ``scan_clk_g0``, rising at 0 ns
+     - over the west row end
+   * - 8 to 15
+     - tiles 2 and 3
+     - ``scan_clk_g1``, rising at 2 ns
+     - over the east row end
+   * - 16 to 23
+     - tiles 4 and 5
+     - ``scan_clk_g2``, rising at 4 ns
+     - over the west row end
+   * - 24 to 31
+     - tiles 6 and 7
+     - ``scan_clk_g3``, rising at 6 ns
+     - over the east row end
+   * - 32 to 35
+     - the top
+     - ``scan_clk_g4``, rising at 8 ns
+     - over the channel between tiles 1 and 2
+
+The chains are stitched by location during placement. Their lengths come from the layout and are given in the run
+table. The stagger keeps each shift edge to at most a quarter of the engine's scan flip-flops. If you drive group
+``g`` of all four engines from one clock, each edge still clocks the same share of the chip's scan flip-flops.
+
+Shift sequence
+~~~~~~~~~~~~~~
+
+1. Reset the engine in functional mode, with ``clk`` and ``hclk`` running.
+2. Stop ``clk`` and ``hclk`` low, with the scan clocks low, and set ``test_mode`` high. It stays high through shift
+   and capture.
+3. Raise ``scan_en`` within 1 ns after a rising edge of ``scan_clk_g0``.
+4. Run the five scan clocks at 100 MHz, group ``g``'s rising edge ``2g`` ns after group 0's in each period. Change
+   ``scan_in[i]`` after its group's rising edge and settle it within 5 ns. The testbench changes it at the group's
+   falling edge. ``scan_out[i]`` is valid from 5 ns after its group's rising edge until the next one.
+5. To capture, lower ``scan_en`` within 1 ns after a rising edge of ``scan_clk_g0``, clock the groups once, and
+   raise ``scan_en`` again in the same way.
+6. To return to functional operation, stop the scan clocks low, lower ``scan_en`` and ``test_mode``, start ``clk``
+   and ``hclk`` and reset the engine.
+
+``scan_en`` may change only in the first nanosecond after group 0's edge because the five groups leave no window
+without an edge longer than 2 ns, and ``scan_en`` must reach the tiles of group 1 before their edge.
+``make sim-chains-top`` flushes data through all 36 chains of the netlists with the staggered clocks.
+
+Memory BIST
+~~~~~~~~~~~
+
+Memory BIST runs a March C- test on all 40 SRAMs, in four groups of one tile pair each, one group after the other.
+It runs in functional mode on ``clk`` and is started over AHB-Lite. The register fields are specified in the
+Katoomba-WRE interface, sections "Register map" and "Memory BIST".
+
+1. After a reset, wait until ``STATUS`` (0x008) reads ``CORE_RESET`` as 0 and no job runs.
+2. Set bit 1 of ``IRQ_ENABLE`` (0x010) if you want ``ahb_irq`` at the end.
+3. Write 0x2 (BIST_START) to ``CTRL`` (0x004). The write gets an ERROR response, and has no effect, while the core
+   is in reset, while a request to the core is pending, or while a job or BIST runs.
+4. Wait for ``BIST_DONE`` (bit 1 of ``IRQ_STATUS``, 0x00C). ``BIST_BUSY`` reads 1 and ``ld_ready`` is low until then,
+   and a START gets an ERROR response.
+5. Read ``BIST_FAIL`` (bit 12 of ``STATUS``) and the fail bits in ``BIST_FAIL_LOW`` (0x040) and ``BIST_FAIL_HIGH``
+   (0x044), which name each failing SRAM. Write 1 to bit 1 of ``IRQ_STATUS`` to clear ``BIST_DONE``.
+6. Load the programs and vectors again before the next job, because BIST overwrites all banks.
+
+``make sim-bist-top`` runs BIST on all 40 SRAMs through the AHB-Lite port of the netlists.

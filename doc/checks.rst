@@ -106,11 +106,29 @@ Give either one report of a flat power run of the whole block, or the top's repo
 the same order for both runs, because a tile is a macro in the top's own report. The idle run uses the activity of
 test=idle (core clock running, no job) and the full-load run that of test=workload.
 
+The script also reads the power figures of a sign-off report (``report.json``), where the groups are the figures
+``sequential_power_mw``, ``combinational_power_mw``, ``clock_power_mw``, ``macro_power_mw`` and ``pad_power_mw``.
+The sign-off configurations give the idle run as a variant (see the top of ``signoff/wre_top.toml``), so
+``make signoff`` compares the two runs of each level:
+
 .. code-block:: sh
 
-   python3 scripts/measure_power.py --idle build/power/idle.rpt --full build/power/workload.rpt
+   python3 scripts/measure_power.py --idle build/signoff/wre_top-idle/report.json \
+       --full build/signoff/wre_top/report.json
 
 A table of instances (``.tsv``) is refused.
+
+Flat timing and netlist simulations
+-----------------------------------
+
+``make flat-timing`` times the top with its eight tiles read as their final netlists, each with its SPEF, in both
+modes at SS and FF, one session for each. ``scripts/check_flat_timing.py`` holds setup and hold slack to zero and the
+core clock's skew across the hierarchy (the spread of the mean of early and late arrival at every register of the
+top and the tiles) to 120 ps, and each shift group to the same. It fails on a missing report or section.
+
+``make sim-netlists`` runs three simulations of the final netlists: a flush of a pseudo-random pattern through every
+chain of every shift group with the staggered scan clocks, memory BIST of all 40 SRAMs started over AHB-Lite, and a
+four-state run from unknown state in which no control output may stay unknown after reset.
 
 Tests
 -----
@@ -142,6 +160,16 @@ Each script must fail on the bad inputs in ``tests/cases/`` with the line shown.
    * - ``measure_power_cut.rpt`` against ``measure_power_full.rpt``
      - a row cut short
      - ``FAIL  ... cannot read the power row``
+   * - ``flat_timing_skew_150.rpt`` (``make test-flat-timing``)
+     - 150 ps of core clock skew
+     - ``FAIL`` on the skew alone
+   * - ``flat_timing_missing_section.rpt`` (``make test-flat-timing``)
+     - a report cut before its SRAM and crossing sections
+     - ``FAIL`` on the missing sections
+   * - ``netlist_chain_scan_enable_tied.sed``, ``netlist_bist_stuck_bit.sed``, ``netlist_reset_lost.sed``
+       (``make test-netlist-sims``)
+     - a scan enable tied low, a stuck SRAM bit, a control flip-flop that loses its reset
+     - ``1 of 4 chains failed``, ``BIST_FAIL names the vector bank 13``, ``unknown after reset``
 
 Limits
 ------

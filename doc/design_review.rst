@@ -43,7 +43,7 @@ covering test or run is in the repository yet.
        ends only after every write has retired.
      - four-state reset simulation, with no control output unknown; test=random, with END and a barrier right after
        a tile's last word
-     - planned
+     - passes on the RTL and, for reset, on the final netlists of both levels (runs, R10)
    * - R4
      - The address order {bank, word, half} made a readback beat four reads of one bank, a quarter of the stream
        rate, and differed from a load beat.
@@ -84,7 +84,7 @@ covering test or run is in the repository yet.
      - serious
      - Every clock gate at both levels takes ``scan_en`` on its test enable.
      - chain flush on the final netlists; test=shift; netlist check of every clock gate's test pin
-     - planned
+     - passes: chain flush of all 36 chains and clock-gate check on the final netlists (runs, R10)
    * - R9
      - A stream port accepted a beat on the first edge of a reset, because its ready came from a register with a
        synchronous reset.
@@ -99,16 +99,16 @@ covering test or run is in the repository yet.
      - The tile rows are as tall as the tile, with no separate pin band, so the stack is 363 um. The outline is
        derived from the content and set at RTL freeze.
      - utilization script on the placed top
-     - planned
+     - run: the routed top is at 64.6% against 60% (runs, R8), a listed miss
    * - R11
      - With the SRAM clocks balanced to their drivers, each of the 6,736 SRAM inputs needed one or two hold buffers
        at FF (50 ps hold against about 40 ps of clock-to-output), 9% to 17% of the top's cell area against 7%.
      - serious
      - Planned: the SRAM clock pins hang on the register tree about 30 ps early. Hung on the nearest trunk buffer
        after the tree, they spread the top's registers from 137 to 957 ps (runs, R8), so they stay on the tree as
-       sinks of their own, balanced with the registers. Hold repair then added 1.21% of the top's cell area.
+       sinks of their own, balanced with the registers.
      - hold-buffer area of the routed top (runs, R8); flat timing of the hierarchy
-     - run: 1.21% of cell area, SRAM clocks 8 ps from the registers' mean (flat timing, SS)
+     - run: hold buffers 7.73% of the top's cell area (a miss, R10), SRAM clocks 2 ps from the registers' mean (flat timing, SS)
    * - R12
      - At 4 mW for each SRAM alone, the top's drop came to about 1.8% on the 50 um bump array, over its 1.6% share,
        while the tile's 0.8% was four times a block's usual own drop.
@@ -137,7 +137,7 @@ covering test or run is in the repository yet.
      - minor
      - The crossbar is built as a west and an east half, and only partial results cross the cut.
      - congestion map of the placed top
-     - planned
+     - run: the top routes with no router violation (runs, R8)
    * - R16
      - A vector fetched by all eight tiles takes eight cycles of fetches, although one read could be broadcast.
      - minor
@@ -184,7 +184,7 @@ covering test or run is in the repository yet.
      - minor
      - ``LANES`` = 3 is not supported, and ``LANES`` is chosen from 4 and 2.
      - the first synthesis record in the runs
-     - planned
+     - done: runs, R1
 
 The review also checked these and found them sound: the field widths of the formats, the 13-bit vector address
 against 32 x 128 x 2 vectors, the tile's 501 pins on one 75 um edge, the same-tile result distance of 3 cycles

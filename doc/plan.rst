@@ -263,8 +263,8 @@ registers, because core clock skew must stay within 120 ps across the hierarchy.
 same tree, balanced with the registers. The review had planned to hang them about 30 ps early, after the tree was
 built, so that the SRAM inputs would need fewer hold buffers (50 ps of hold against about 40 ps of a register's
 clock-to-output at FF). Hung on the nearest buffers of a built tree, their 25 fF pins and long stubs slowed the trunk
-and spread the top's registers over 800 ps, while with the SRAMs balanced the hold buffers came to about 1.2% of the
-top's cell area (runs, R8).
+and spread the top's registers over 800 ps (runs, R8). With the SRAMs balanced, hold repair came to 7.7% of the top's
+standard-cell area, over the 7% target, which the next layout has to win back.
 
 Resets
 ~~~~~~

@@ -98,6 +98,51 @@ router's violation count, area the standard-cell area.
      -
      -
      -
+   * - R8a
+     - top
+     - placement with repair after detailed placement
+     - -2.0
+     - -6
+     - met
+     -
+     -
+     -
+   * - R8b
+     - top
+     - detailed route, four vector banks side by side
+     -
+     -
+     -
+     -
+     - 2,794
+     -
+   * - R8c
+     - top
+     - detailed route, vector banks in stacks of two
+     -
+     -
+     -
+     - 956 (adjusted capacity)
+     - 620 (455 after finishing)
+     -
+   * - R8d
+     - top
+     - routed and finished: strips kept free, density 0.45, fanout bound 16
+     - -114.8
+     - -52,148
+     - +6.3
+     - 1,605 (adjusted capacity)
+     - 0
+     - 92,664 with macros
+   * - R5b
+     - tile
+     - routed at 62% (core grown for layout), routed repair stage, whole sign-off
+     - +24.6
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 3,529
 
 R1 Tile size and LANES
 ----------------------
@@ -194,3 +239,88 @@ On the placed top with a stand-in tile, at 4 mW per SRAM, 20 mW per tile and 0.2
 cells (362.9 mW in all), fed from 16 um pads of a 50 um bump array of alternating VDD and VSS: 1.26% drop on VDD and
 1.33% on VSS at 0.7 V, against the top's 1.8% share. The vector banks were the bottleneck; denser M5 straps over the
 SRAMs halved the drop below M7. The M8 and M9 straps are 2 um and 4 um pairs every 10 um.
+
+R5b Tile sized for layout, and signed off
+-----------------------------------------
+
+The tile's core is now sized for 12% more cell area than the scan netlist holds, the growth that R5 measured, and
+the routed tile reads 62.3%. Its shift-mode budget for ``scan_en`` follows from the top: a tile of group g+1 sees
+``scan_en`` change 550 ps before its own edge, which shortened the ``scan_en`` setup arc of its timing view from
+704 ps to 225 ps. The routed repair stage then ran on it with no change of slack that matters. The whole sign-off,
+``signoff run signoff/wre_tile.toml --record``, ends in SIGNOFF PASS (26 checks passed, the rest not applicable)::
+
+    setup_slack_func_SS_ns 0.0246     hold_slack_func_FF_ns 0.0073
+    setup_slack_shift_SS_ns 0.0834    hold_slack_shift_FF_ns 0.0077
+    clock_latency_ns 0.196            clock_skew_ns 0.0063   clock_slew_ps 35.9
+    utilisation_pct 62.29             power_mw 0.866         ir_drop_pct 0.043
+
+The first whole run failed ``structure`` on 27 instruction bits that only the scheduler reads; they are now listed
+under ``[[allow]]`` with that reason. The figures are in ``runs/signoff.csv``.
+
+R8 Top from placement to GDS
+----------------------------
+
+Placement. The stock placement stage repairs only slew and capacitance, so the placed setup of R6b (-320.3 ps)
+was a placement before any timing repair. A setup repair after detailed placement (``place_repair.tcl``) brought it
+to -2.0 ps with no RTL change, and +15.3 ps in the final floorplan. The scan ports are now held false in functional
+mode, since ``scan_en`` is 0 there and no flip-flop takes a scan input; before that, the 300 um from the north edge
+to the south tiles cost -228 ps at 1.4 GHz.
+
+Clock tree. Hanging the 72 SRAM clock pins on the nearest buffer of the built tree, as the review had planned, spread
+the top's registers from 137 to 957 ps: the pins' 25 fF and long stubs loaded trunk nets. Left on the tree as sinks,
+the SRAMs come within 33 ps of each other and 2 ps of the registers' mean (flat timing, R10), and the tree stage
+met setup (+1.3 ps) and hold (+6.4 ps at FF).
+
+Routing. With four vector banks side by side, the 1.5 um gaps between them left 2,794 router markers at the banks'
+pins. Stacked two by two, with a 27 um gap, 620 markers remained where more nets than tracks met at the tiles' pin
+edges; cells crowded the two-row strips between tiles and memories. Hard keep-outs over those strips and a placement
+density of 0.45 in the spine routed with no marker.
+
+Result. After routing the top misses setup at SS by 114.8 ps (TNS -52.1 ns), holds at +6.3 ps at FF, and meets
+shift mode (+86.0 ps SS). The routed repair stage kept one round that cut the pins over their limits from 184 to 121
+at the cost of 26 ps. The worst paths start at an SRAM or a tile output:
+
+::
+
+    u_vstore.rb_read_data      27 endpoints   SRAM read data to the readback register
+    u_xbar.u_west stage_word   19 endpoints   SRAM read data to crossbar stage 1
+    vector bank wmask_in       28 endpoints   tile result half-select through a chain of 12 buffers along the pins
+    u_imem3 addr_in             6 endpoints   scheduler decision to the instruction bank's address
+
+Utilization came to 64.6% against 60%: the top's cells grew from about 2,400 um2 at synthesis to 9,200 um2 routed,
+mostly buffers along the spine and 12,005 hold buffers, while the outline allowed for 10%. Timing repair left 33.7%
+of the top's cells on SLVT. These misses stand in ``signoff/pending``. The next layout sizes the outline for the
+measured growth, bars SLVT from setup repair outside the clock tree, and rebuilds the write-mask buffer chains as
+trees.
+
+R9 Whole sign-off
+-----------------
+
+``signoff run signoff/wre_tile.toml`` passes (R5b). ``signoff run signoff/wre_top.toml --record`` on the routed top
+of R8: see the record below and ``runs/signoff_top.txt``.
+
+R10 Own checks on the final netlists
+------------------------------------
+
+Flat timing of the top with its eight tiles as netlists and their SPEF (``make flat-timing``): core clock skew across
+the hierarchy is 56.1 ps at SS and 46.2 ps at FF against 120 ps; hold is met in both modes (+6.3 ps FF); setup
+misses by 112.8 ps in functional mode (as R8) and by 311.3 ps in shift mode, on ``scan_en`` into the tiles of
+group 1, which the top-level timing with the tile's view does not show (+86.0 ps there).
+
+Netlist simulations (``make sim-netlists``) on the final netlists all pass: the chain flush returns each pattern
+through all 36 chains with the staggered clocks (709 and 708 flip-flops a tile chain, 1,848 and 1,845 at the top),
+memory BIST passes on all 40 SRAMs, and no control output is unknown after reset at either level.
+
+``make measure-tile`` passes (SLVT 0.3%, hold buffers 1.27%, utilization 62.3%, every scan flip-flop on a chain, every
+clock gate's test enable on ``scan_en``). At the top, ``measure_scan`` passes: every group holds 18.9% of the 30,069
+scan flip-flops and the top's own group 24.6%, against a quarter. ``measure_cells`` fails on SLVT (33.7%) and hold
+buffers (7.73% of 12,651 um2 of cell area).
+
+R11 RTL freeze
+--------------
+
+The RTL is frozen at commit ``eb8c9e4``, whose only change since the top's path fixes joined the tiles' scan chains
+to the top's ports. The reports of R8 to R10 call for no RTL change: the remaining misses are layout's (outline,
+threshold voltage, buffer chains). Coverage in the whole runs of R9 is 99.5% of lines and 99.1% of branches, with
+no exclusion, against 90%. From here an RTL change needs a reason from a report, a review finding or a failing
+test, and CI runs coverage and mutants at both levels.

@@ -7,56 +7,60 @@ bit-parallel; the top (`wre_top`) holds the program in eight 256x256 instruction
 128x64 vector banks, schedules the levels, and moves vectors over a 32-to-8 crossbar. It is built in ASAP7 for
 1.4 GHz at SS (0.63 V, 100 C).
 
-![Placed top: tiles in the north and south rows, instruction and vector banks in the memory rows, spine across the middle](runs/wre_top_placed.png)
+![Routed top: tiles in the north and south rows, instruction banks and stacked vector banks in the memory rows, spine across the middle](runs/wre_top_routed.png)
 
-The design is **not signed off**. The tile is routed and passes the layout and timing checks of the sign-off command
-that have been run on it; the top is placed and misses placed timing. See "Closed and open" below.
+The tile is **signed off**: `signoff run signoff/wre_tile.toml` ends in SIGNOFF PASS. The top is routed to GDS
+with no router violation, but is **not signed off**: it misses setup at SS by 114.8 ps and three of the
+specification's targets (utilization, SLVT share, hold-buffer area). See "Closed and open" below.
 
 ## Targets and results
 
-Figures come from commit `a42b90d`, except the tile's layout figures (R5), which come from the tile RTL of `9e31f4b`, unchanged since; each names the run in `runs/runs.rst` that gave it.
+Figures come from commit `COMMIT` (RTL frozen at `eb8c9e4`). Each names its run in `runs/runs.rst`; R9 is the whole
+sign-off of both levels, R8 the top's layout, R10 the project's own checks on the final netlists.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Level set of 4,096 gates at 4 lanes | 128 cycles | 128 cycles | bench, test=workload (`runs/runs.rst`, R3) |
+| Level set of 4,096 gates at 4 lanes | 128 cycles | 128 cycles | sign-off bench, test=workload (R9) |
 | Tile cells at first synthesis | about 30,000 | 19,800 at `LANES` = 4, 11,613 at 2 | synthesis (R1) |
-| Top cells at synthesis | about 34,000 | 35,276 (7,036 registers) | synthesis (R6) |
-| Tile setup and hold, func and shift, SS and FF, OCV 5% | slack not negative | setup +27.1 ps, hold +5.9 ps (routed tile) | sign-off timing and layout groups (R5) |
-| Top setup at placement, SS | no worse than -36 ps | -320.3 ps, TNS -12.3 ns (ideal clocks) | top placement (R6b) |
-| Tile utilization | 62% | 69.2% routed (core sized at 62% of synthesized area) | floorplan check (R5) |
-| Top utilization | 60% | 62.7% placed | floorplan check (R6) |
-| Tile clock skew / insertion delay | skew within 120 ps across the hierarchy | 7 ps / 191 ps inside the tile; across the hierarchy not measured | sign-off clocks (R5) |
-| Hold buffers | under 7% of cell area | 1.25% (tile) | measure_cells (R5) |
-| SLVT share | at most 25% of cells | 0.4% (routed tile), 3.4% (top synthesis) | measure_cells (R5), synthesis (R6) |
-| Scan flops on one shift edge | at most a quarter | top about 7,400 of 30,080 (24.6%) by register count | measure_scan (R5), synthesis (R6b) |
-| Static IR drop, top share | 1.8% | 1.26% VDD, 1.33% VSS at estimated power (early run, stand-in tile) | early IR (R7) |
-| Idle standard-cell power | within 15% of full load | not measured | |
-| RTL coverage | 90% lines and branches | 99.5% lines, 99.1% branches (top) | sign-off coverage (R4) |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 80% (top) | sign-off mutants (R4) |
+| Top cells at synthesis | about 34,000 | 37,151 (7,400 registers) | synthesis (R8) |
+| Tile setup and hold, func and shift, SS and FF | slack not negative | setup +24.6 ps, hold +7.3 ps; sign-off passes | tile sign-off (R5b) |
+| Top setup at placement, SS | no worse than -36 ps | +15.3 ps | top placement (R8) |
+| Top setup and hold, routed, SS and FF | slack not negative | setup -114.8 ps func (shift +86.0 ps), hold +6.3 ps | top final report (R8) |
+| Core clock skew across the hierarchy | at most 120 ps | 56.1 ps at SS, 46.2 ps at FF | flat timing (R10) |
+| Tile utilization | 62% | 62.3% routed | tile sign-off (R5b) |
+| Top utilization | 60% | 64.6% routed | floorplan check (R8) |
+| Hold buffers | under 7% of cell area | tile 1.27%, top 7.73% | measure_cells (R10) |
+| SLVT share | at most 25% of cells | tile 0.3%, top 33.7% | measure_cells (R10) |
+| Scan flops on one shift edge | at most a quarter | tile groups 18.9% each, top 24.6% of 30,069 | measure_scan (R10) |
+| Chain flush, all 36 chains, staggered clocks | passes | passes on the final netlists | netlist simulation (R10) |
+| Memory BIST of all 40 SRAMs | passes in netlist simulation | passes on the final netlists | netlist simulation (R10) |
+| No control output unknown after reset | four-state simulation | passes at both levels | netlist simulation (R10) |
+| Static IR drop, tile share | 0.6% | 0.043% (workload) | tile sign-off (R5b) |
+| Static IR drop, top share | 1.8% | see R9 | top sign-off (R9) |
+| Idle standard-cell power | within 15% of full load | see R9 | sign-off power variants (R9) |
+| RTL coverage | 90% lines and branches | tile 100% and 100%; top see R9 | sign-off coverage (R9) |
+| Mutants | 85% of 30, 70% of 20 in control | pass at both levels | sign-off mutants (R9) |
 
 ## Closed and open
 
 Closed:
 - Specification (`doc/interface.rst`, `doc/plan.rst`), review table (`doc/design_review.rst`), test plan
-  (`doc/verification.rst`).
-- RTL of both levels at full size, with its reference model and self-checking testbench: eleven runs pass on the RTL,
-  coverage and mutants meet their bars at the top.
-- Tile: synthesis, floorplan, scan insertion (four chains), clock tree, routing with no router violation, GDS, LEF and
-  Liberty views at three corners. Equivalence of the synthesized, placed and final tile netlists with the RTL.
+  (`doc/verification.rst`), integration notes (`doc/integration.rst`).
+- RTL of both levels at full size, frozen at `eb8c9e4` (R11), with its reference model and self-checking testbench.
+- Tile: synthesis to GDS and views, **SIGNOFF PASS** in both modes at SS and FF (R5b), its own checks passing.
+- Top: scan chains joined (36 chains in five groups), clock tree, routing with no router violation, GDS, LEF and
+  Liberty at three corners; chain flush, BIST and four-state reset pass in netlist simulation; skew across the
+  hierarchy is met.
 
-Open (each stands in `signoff/pending` where a check covers it):
-- Top placed timing (-320.3 ps at SS): the load unit broadcasts each 256-bit beat, its address and its write strobes
-  from the west end of the spine to all 40 SRAMs in one cycle. A register copy of the beat near each memory column
-  fixes it but costs about 2,000 flip-flops against the quarter limit on the top's shift edge; the choice between
-  that, a two-cycle load beat and a floorplan change is open. Shift mode misses by -373 ps on the scan_en port to
-  the tiles' scan_en pins.
-- Top scan and floorplan check: the tiles' chains are not joined to the top's scan ports yet, scan_en reaches 5,577
-  of 7,389 scan cells, 10 cells stand in hard channel keep-outs, and 58 keep-outs stand against 62 planned.
-- Top clock tree, routing, GDS and views; every sign-off check that needs them.
-- Equivalence of the top's placed netlist: no answer within its budget.
-- Whole sign-off runs at both levels, IR drop per workload, idle power, skew across the hierarchy, chain flush and
-  BIST in netlist simulation.
-- Tile utilization is 69.2% against 62%: the core is sized from the synthesized area and grows with repair buffers.
+Open (each stands in `signoff/pending` with its figure):
+- Top setup at SS: -114.8 ps in functional mode (SRAM read paths and the write-mask buffer chains, R8); flat
+  timing also shows -311.3 ps in shift mode on `scan_en` into the group-1 tiles (R10), which the top's own timing
+  with the tile's view does not.
+- Top utilization 64.6% against 60%, SLVT 33.7% against 25%, hold buffers 7.73% against 7%.
+- The top's whole sign-off ran before the lists of unread inputs and clock-domain crossings were written; their
+  checks need a run with the current configuration.
+- Equivalence of the top's routed netlist with the project's own eqcheck run: no answer within its budget (the
+  sign-off's own equivalence check passes).
 
 ## Using the repository
 
@@ -64,8 +68,12 @@ Open (each stands in `signoff/pending` where a check covers it):
 |---|---|
 | `make help` | lists every target |
 | `make tile` | the tile from synthesis to GDS and views, with reports, pictures and checks |
-| `make top` | the top through placement, with the tile's views |
+| `make top` | the top from synthesis to GDS and views, with the tile's views |
+| `make check-top`, `make measure-top` | the routed top against its clock, floorplan, SLVT, hold-buffer and scan targets |
+| `make flat-timing` | timing of the top with its eight tiles flat, both modes, SS and FF, and skew across the hierarchy |
+| `make sim-netlists` | chain flush, memory BIST and four-state reset on the final netlists |
 | `make equiv` | equivalence of each level's last netlist with its RTL |
+| `make signoff` | every level from a clean checkout to GDS, sign-off of each level and variant, and the checks above |
 | `make ci` | the test command: the continuous-integration run (`scripts/ci.sh`) |
 
 Build output goes to `build/`. Synthesis, layout, simulation and equivalence run on the tools named in
@@ -86,6 +94,6 @@ KLayout and Python 3.11. Only a `SIGNOFF PASS` of `signoff run` counts as signed
 | `flow/` | flow settings by level and the layout hooks |
 | `tools/` | tool-specific make includes and scripts |
 | `scripts/` | the project's own checks and the CI script |
-| `doc/` | specification, review, verification and checks |
+| `doc/` | specification, review, verification, checks and integration notes |
 | `runs/` | run table, run records, layout pictures |
 | `tests/cases/` | inputs that the project's checks must reject |

@@ -77,9 +77,10 @@ EQUIV_FRESH_place = $(EQUIV_FRESH_synth) --fresh $(STAMPS)/floorplan $(RESULTS)/
 EQUIV_FRESH_cts = $(EQUIV_FRESH_place) --fresh $(STAMPS)/cts $(RESULTS)/4_cts.odb
 EQUIV_FRESH_grt = $(EQUIV_FRESH_cts) --fresh $(STAMPS)/grt $(RESULTS)/5_1_grt.odb
 EQUIV_FRESH_route = $(EQUIV_FRESH_grt) --fresh $(STAMPS)/route $(RESULTS)/5_route.odb
-EQUIV_FRESH_final = $(EQUIV_FRESH_route) --fresh $(STAMPS)/final $(RESULTS)/6_final.odb
+EQUIV_FRESH_final = $(EQUIV_FRESH_route) --fresh $(STAMPS)/eco $(RESULTS)/5_4_eco.odb \
+    --fresh $(STAMPS)/final $(RESULTS)/6_final.odb
 EQUIV_RECORDED = $(VERILOG_FILES) $(SYNTH_NETLIST) \
-    $(addprefix $(RESULTS)/,2_floorplan.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb)
+    $(addprefix $(RESULTS)/,2_floorplan.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb 5_3_fillcell.odb 5_4_eco.odb)
 
 # Scan
 # From placement on the chains are stitched: scan_en is held at 0 and the scan outputs leave both designs. The

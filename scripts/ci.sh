@@ -30,6 +30,9 @@ step() {
     fi
 }
 
+# SRAM Liberty without placeholder power, which every sign-off configuration names
+make macro-views
+
 # Function checks of both levels run beside the layout.
 step function-tile signoff run signoff/wre_tile.toml --only lock,design,bench,coverage,mutants \
     --out "$out/so-function-tile" &

@@ -134,6 +134,15 @@ router's violation count, area the standard-cell area.
      - 1,605 (adjusted capacity)
      - 0
      - 92,664 with macros
+   * - R9
+     - top
+     - whole sign-off of the routed top
+     - -98.3
+     - -37,130
+     - +6.2
+     -
+     - 0
+     - 92,664 with macros
    * - R5b
      - tile
      - routed at 62% (core grown for layout), routed repair stage, whole sign-off
@@ -296,8 +305,41 @@ trees.
 R9 Whole sign-off
 -----------------
 
-``signoff run signoff/wre_tile.toml`` passes (R5b). ``signoff run signoff/wre_top.toml --record`` on the routed top
-of R8: see the record below and ``runs/signoff_top.txt``.
+``signoff run signoff/wre_tile.toml --record`` passes (R5b). ``signoff run signoff/wre_top.toml --record`` on the
+routed top of R8 ran every check (excerpt in ``runs/signoff_top.txt``, figures in ``runs/signoff.csv``) and ends in
+SIGNOFF FAIL, with 25 checks passed and four failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup at SS in functional mode -98.3 ps, 1,633 of 23,932 endpoints (37.1 ns in all); hold +6.2 ps at FF;
+       shift mode +115.2 ps at SS
+   * - structure
+     - 25 AHB-Lite inputs that the slave ignores were not yet listed under ``[[allow]]``
+   * - crossings
+     - the clock-domain handshakes, the core reset into ``hclk`` and the scan inputs were not yet listed; in shift
+       mode the five staggered scan clocks were taken as unrelated
+   * - sdc
+     - in shift mode the check measures ``scan_en`` and the scan ports of groups 0 to 3 against a mean clock arrival
+       518.8 ps later than its own ``at_mean_arrival`` helper gave the SDC; these clocks reach only the hardened
+       tiles. This stands as a ``tool:`` row, and flat timing (R10) stands in for it.
+
+Passed: bench, gate-level simulation of both netlists, coverage, mutants, equivalence, rtl, size, placement, grid,
+macros, LVS, DRC, routing, electrical, clocks (skew 66 ps, slew 50 ps), corners, parasitics, exceptions,
+constrained, power (199.3 mW, of which 167.1 mW in the SRAMs and tiles), IR (1.50% against the top's 1.8%), levels
+(the tile's run passes on the same GDS) and goals (``level_set_cycles`` 128).
+
+The lists for ``structure`` and ``crossings`` were written after the run into ``signoff/wre_top.toml``.
+``signoff run signoff/wre_top.toml --only structure,crossings --out build/signoff/wre_top-lists`` checks them: every
+item of both passes (25 unread inputs listed, every crossing under its scheme, the scan clocks related), and each
+check failed only on its own pending row, which is now removed (``runs/signoff_top_lists.txt``).
+
+The tile's variants (``runs/signoff_tile_variants.txt``): in shift, 3.30 mW and 0.065% drop; idle standard-cell power
+is 0.0126 mW against 0.866 mW at full load, 1.5% against the 15% target. The top's variants are in
+``runs/signoff_top_variants.txt``.
 
 R10 Own checks on the final netlists
 ------------------------------------

@@ -10,13 +10,15 @@ bit-parallel; the top (`wre_top`) holds the program in eight 256x256 instruction
 ![Routed top: tiles in the north and south rows, instruction banks and stacked vector banks in the memory rows, spine across the middle](runs/wre_top_routed.png)
 
 The tile is **signed off**: `signoff run signoff/wre_tile.toml` ends in SIGNOFF PASS. The top is routed to GDS
-with no router violation, but is **not signed off**: it misses setup at SS by 114.8 ps and three of the
+with no router violation and passes 25 of the sign-off's 29 checks that apply, LVS, DRC, IR and gate-level
+simulation among them, but is **not signed off**: it misses setup at SS by 98.3 ps and three of the
 specification's targets (utilization, SLVT share, hold-buffer area). See "Closed and open" below.
 
 ## Targets and results
 
-Figures come from commit `COMMIT` (RTL frozen at `eb8c9e4`). Each names its run in `runs/runs.rst`; R9 is the whole
-sign-off of both levels, R8 the top's layout, R10 the project's own checks on the final netlists.
+Figures come from the layouts that `make tile` and `make top` build at commit `aaf79de` (RTL frozen at `eb8c9e4`).
+Each names its run in `runs/runs.rst`: R5b and R9 are the whole sign-off runs, R8 the top's layout, R10 the
+project's own checks on the final netlists.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -25,7 +27,7 @@ sign-off of both levels, R8 the top's layout, R10 the project's own checks on th
 | Top cells at synthesis | about 34,000 | 37,151 (7,400 registers) | synthesis (R8) |
 | Tile setup and hold, func and shift, SS and FF | slack not negative | setup +24.6 ps, hold +7.3 ps; sign-off passes | tile sign-off (R5b) |
 | Top setup at placement, SS | no worse than -36 ps | +15.3 ps | top placement (R8) |
-| Top setup and hold, routed, SS and FF | slack not negative | setup -114.8 ps func (shift +86.0 ps), hold +6.3 ps | top final report (R8) |
+| Top setup and hold, routed, SS and FF | slack not negative | setup -98.3 ps func (shift +115.2 ps), hold +6.2 ps | top sign-off (R9) |
 | Core clock skew across the hierarchy | at most 120 ps | 56.1 ps at SS, 46.2 ps at FF | flat timing (R10) |
 | Tile utilization | 62% | 62.3% routed | tile sign-off (R5b) |
 | Top utilization | 60% | 64.6% routed | floorplan check (R8) |
@@ -36,9 +38,10 @@ sign-off of both levels, R8 the top's layout, R10 the project's own checks on th
 | Memory BIST of all 40 SRAMs | passes in netlist simulation | passes on the final netlists | netlist simulation (R10) |
 | No control output unknown after reset | four-state simulation | passes at both levels | netlist simulation (R10) |
 | Static IR drop, tile share | 0.6% | 0.043% (workload) | tile sign-off (R5b) |
-| Static IR drop, top share | 1.8% | see R9 | top sign-off (R9) |
-| Idle standard-cell power | within 15% of full load | see R9 | sign-off power variants (R9) |
-| RTL coverage | 90% lines and branches | tile 100% and 100%; top see R9 | sign-off coverage (R9) |
+| Static IR drop, top share | 1.8% | 1.50% (sustained workload); shift see R9 | top sign-off (R9) |
+| Static IR drop, tile share, shift | 0.6% | 0.065% | tile shift variant (R9) |
+| Idle standard-cell power | within 15% of full load | tile 1.5%; top see R9 | sign-off power variants (R9) |
+| RTL coverage | 90% lines and branches | met at both levels (tile 100% and 100%) | sign-off coverage (R5b, R9) |
 | Mutants | 85% of 30, 70% of 20 in control | pass at both levels | sign-off mutants (R9) |
 
 ## Closed and open
@@ -53,12 +56,14 @@ Closed:
   hierarchy is met.
 
 Open (each stands in `signoff/pending` with its figure):
-- Top setup at SS: -114.8 ps in functional mode (SRAM read paths and the write-mask buffer chains, R8); flat
-  timing also shows -311.3 ps in shift mode on `scan_en` into the group-1 tiles (R10), which the top's own timing
-  with the tile's view does not.
+- Top setup at SS: -98.3 ps in functional mode in sign-off (SRAM read paths and the write-mask buffer chains, R8,
+  R9); flat timing also shows -311.3 ps in shift mode on `scan_en` into the group-1 tiles (R10), which the top's
+  own timing with the tile's view does not.
+- Sign-off's `sdc` check on the top's shift-mode port budgets disagrees with its own timing helper by 518.8 ps for
+  clocks that reach only the tiles; it stands as a `tool:` row in `signoff/pending`, and flat timing stands in.
 - Top utilization 64.6% against 60%, SLVT 33.7% against 25%, hold buffers 7.73% against 7%.
-- The top's whole sign-off ran before the lists of unread inputs and clock-domain crossings were written; their
-  checks need a run with the current configuration.
+- The top's whole sign-off ran before the lists of unread inputs and clock-domain crossings were written; a run of
+  those two checks with the current configuration is recorded in R9.
 - Equivalence of the top's routed netlist with the project's own eqcheck run: no answer within its budget (the
   sign-off's own equivalence check passes).
 

@@ -116,14 +116,14 @@ covering test or run is in the repository yet.
      - The split is 0.6% for the tile and 1.8% for the top (2.4% = 3% / 1.25). M8 and M9 straps are sized by an
        early IR run.
      - early IR run on the placed top with bump sources, before the outline is frozen
-     - planned
+     - run: 1.50% on the routed top at the sustained workload, fed at the bumps (runs, R9)
    * - R13
      - Sign-off adds the 4 mW of each SRAM to its view's placeholder power (1.345 pJ a clock edge, two clocks on a
        vector bank), which counts about 437 mW of SRAM instead of 160 mW.
      - serious
      - Power and IR runs use run-time copies of the SRAM views without the placeholder power.
      - power run of the top, whose report lists each SRAM at 4 mW
-     - planned
+     - run: the top's power run counts 167.1 mW in its macros, 4 mW for each of the 40 SRAMs and each tile's own run (runs, R9)
    * - R14
      - A fetch delayed by bank arbitration could overwrite a window slot that a later word expected to read at its
        old value.

@@ -338,8 +338,14 @@ item of both passes (25 unread inputs listed, every crossing under its scheme, t
 check failed only on its own pending row, which is now removed (``runs/signoff_top_lists.txt``).
 
 The tile's variants (``runs/signoff_tile_variants.txt``): in shift, 3.30 mW and 0.065% drop; idle standard-cell power
-is 0.0126 mW against 0.866 mW at full load, 1.5% against the 15% target. The top's variants are in
-``runs/signoff_top_variants.txt``.
+is 0.0126 mW against 0.866 mW at full load, 1.5% against the 15% target. The top's variants
+(``runs/signoff_top_variants.txt``): in shift, 180.2 mW and 0.88% drop against the top's 1.8%; idle, 8.96 mW of
+standard-cell power against 32.19 mW. Note that the top counts each tile at its own sustained-workload power
+(0.87 mW) in the shift run too, not at its shift power (3.30 mW), which leaves out about 19 mW of 180.
+
+Idle standard-cell power of the whole engine, the top's runs with each tile's eight times
+(``scripts/measure_power.py``): 9.06 mW against 39.12 mW, 23.2% against the 15% target. The top's clock tree and
+registers draw 8.2 mW of it while idle, because only the top's wide register groups are gated.
 
 R10 Own checks on the final netlists
 ------------------------------------

@@ -39,10 +39,15 @@ step measure-top make measure-top BUILD_DIR="$BUILD_DIR"
 step flat-timing make flat-timing BUILD_DIR="$BUILD_DIR"
 step netlist-simulations make sim-netlists BUILD_DIR="$BUILD_DIR"
 step equivalence make equiv BUILD_DIR="$BUILD_DIR"
-for level in wre_tile wre_top; do
-    step "$level-idle-power" python3 scripts/measure_power.py \
-        --idle "$BUILD_DIR/signoff/$level-idle/report.json" --full "$BUILD_DIR/signoff/$level/report.json"
-done
+# Idle standard-cell power of the whole engine: the top's cells and eight tiles', each from its own run
+tiles() {
+    for tile in 0 1 2 3 4 5 6 7; do
+        echo "$BUILD_DIR/signoff/$1/report.json"
+    done
+}
+step idle-power python3 scripts/measure_power.py \
+    --idle "$BUILD_DIR/signoff/wre_top-idle/report.json" $(tiles wre_tile-idle) \
+    --full "$BUILD_DIR/signoff/wre_top/report.json" $(tiles wre_tile)
 
 if [ ${#failed[@]} -eq 0 ]; then
     echo "signoff.sh: every step passed"

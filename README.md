@@ -38,9 +38,9 @@ project's own checks on the final netlists.
 | Memory BIST of all 40 SRAMs | passes in netlist simulation | passes on the final netlists | netlist simulation (R10) |
 | No control output unknown after reset | four-state simulation | passes at both levels | netlist simulation (R10) |
 | Static IR drop, tile share | 0.6% | 0.043% (workload) | tile sign-off (R5b) |
-| Static IR drop, top share | 1.8% | 1.50% (sustained workload); shift see R9 | top sign-off (R9) |
+| Static IR drop, top share | 1.8% | 1.50% sustained workload, 0.88% shift | top sign-off and shift variant (R9) |
 | Static IR drop, tile share, shift | 0.6% | 0.065% | tile shift variant (R9) |
-| Idle standard-cell power | within 15% of full load | tile 1.5%; top see R9 | sign-off power variants (R9) |
+| Idle standard-cell power | within 15% of full load | 23.2% for the engine (top 27.8%, tile 1.5%) | sign-off power variants, measure_power (R9) |
 | RTL coverage | 90% lines and branches | met at both levels (tile 100% and 100%) | sign-off coverage (R5b, R9) |
 | Mutants | 85% of 30, 70% of 20 in control | pass at both levels | sign-off mutants (R9) |
 
@@ -62,6 +62,9 @@ Open (each stands in `signoff/pending` with its figure):
 - Sign-off's `sdc` check on the top's shift-mode port budgets disagrees with its own timing helper by 518.8 ps for
   clocks that reach only the tiles; it stands as a `tool:` row in `signoff/pending`, and flat timing stands in.
 - Top utilization 64.6% against 60%, SLVT 33.7% against 25%, hold buffers 7.73% against 7%.
+- Idle standard-cell power of the engine is 23.2% of full load against 15%: the top's clock tree and its ungated
+  registers keep running while idle. Gating the top's idle units at a root gate is an RTL change that this report
+  gives the reason for.
 - The top's whole sign-off ran before the lists of unread inputs and clock-domain crossings were written; a run of
   those two checks with the current configuration is recorded in R9.
 - Equivalence of the top's routed netlist with the project's own eqcheck run: no answer within its budget (the

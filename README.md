@@ -24,7 +24,7 @@ project's own checks on the final netlists.
 |---|---|---|---|
 | Level set of 4,096 gates at 4 lanes | 128 cycles | 128 cycles | sign-off bench, test=workload (R9) |
 | Tile cells at first synthesis | about 30,000 | 19,800 at `LANES` = 4, 11,613 at 2 | synthesis (R1) |
-| Top cells at synthesis | about 34,000 | 37,151 (7,400 registers) | synthesis (R8) |
+| Top cells at synthesis | about 34,000 | 37,103 (34,937 logic cells, 7,400 registers) | top sign-off, size (R9) |
 | Tile setup and hold, func and shift, SS and FF | slack not negative | setup +24.6 ps, hold +7.3 ps; sign-off passes | tile sign-off (R5b) |
 | Top setup at placement, SS | no worse than -36 ps | +15.3 ps | top placement (R8) |
 | Top setup and hold, routed, SS and FF | slack not negative | setup -98.3 ps func (shift +115.2 ps), hold +6.2 ps | top sign-off (R9) |

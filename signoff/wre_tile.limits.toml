@@ -20,3 +20,7 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0                     # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.021]
+
+[[goal]]
+figure = "die_area_um2"              # near-square outline at 62% utilization: 3,557 um2 of cells and taps at RTL freeze
+max = 6100                           # about 78 um a side

@@ -52,3 +52,7 @@ output_ns = [0, 1.0]
 [[goal]]
 figure = "bench_level_set_cycles"    # FIGURE level_set_cycles: the 4,096-gate level set of the sustained workload
 max = 128                            # 4,096 gates / (8 tiles x 4 lanes)
+
+[[goal]]
+figure = "die_area_um2"              # square outline at 60% utilization: 92,664 um2 of cells, taps, tiles and SRAMs at RTL freeze
+max = 156200                         # 395 um a side; a smaller content gives a smaller outline at the same 60%

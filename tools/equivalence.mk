@@ -92,6 +92,15 @@ EQUIV_SCAN_HELD_wre_tile = scan_en=0
 EQUIV_SCAN_HELD_wre_top = scan_en=0 $(foreach bit,32 33 34 35,scan_in[$(bit)]=0)
 EQUIV_SCAN_NO_GUESS_wre_tile = --no-guess
 
+# Layout netlists compared with the synthesized netlist
+# With free registers, the search for a relation between the RTL's registers and the top's 7,400 scan flip-flops
+# does not end within the budget, while the synthesized top, whose flip-flops are not yet scan cells, passes in
+# seconds. The top's layout netlists are therefore compared register by register with the synthesized netlist,
+# which is first proved against the RTL; the check fails unless that proof passed on the same file.
+EQUIV_THROUGH_SYNTH = wre_top
+EQUIV_CHAIN_SUMMARY = $(EQUIV_DIR)/synth-summary.txt
+equiv_through_synth = $(and $(filter $(LEVEL),$(EQUIV_THROUGH_SYNTH)),$(filter-out synth,$(1)))
+
 # Another netlist file, instead of the flow's, and a name for its check
 EQUIV_NETLIST ?=
 EQUIV_NAME ?=
@@ -108,6 +117,7 @@ define equiv_check
 	            --database $(EQUIV_DATABASE_$(1)) --write-netlist tools/equivalence/write_netlist.tcl \
 	            --physical-cells "$(EQUIV_PHYSICAL_CELLS)") \
 	        $(EQUIV_FRESH_$(1)) --recorded $(EQUIV_RECORDED)) \
+	    $(if $(call equiv_through_synth,$(1)),--golden-netlist $(SYNTH_NETLIST) --chain $(EQUIV_CHAIN_SUMMARY)) \
 	    $(if $(filter synth,$(1)),--no-guess, \
 	        --remove-ports $(EQUIV_SCAN_OUTPUTS) --constants $(EQUIV_SCAN_HELD_$(LEVEL)) $(EQUIV_SCAN_NO_GUESS_$(LEVEL))) \
 	    --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL) --memory $(EQUIV_MEMORY_GB)
@@ -115,7 +125,13 @@ endef
 
 .PHONY: $(addprefix equiv-stage-,synth $(EQUIV_LAYOUT_STAGES)) equiv-latest equiv-test-bad
 
-$(addprefix equiv-stage-,synth $(EQUIV_LAYOUT_STAGES)): equiv-stage-%:
+equiv-stage-synth:
+	$(call equiv_check,synth)
+
+# Prove the synthesized netlist first where a layout netlist is compared with it.
+$(addprefix equiv-stage-,$(EQUIV_LAYOUT_STAGES)): equiv-stage-%:
+	$(if $(call equiv_through_synth,$*),@$(MAKE) --no-print-directory -f tools/equivalence.mk BUILD_DIR=$(BUILD_DIR) \
+	    EQUIV_LEVEL=$(LEVEL) EQUIV_NETLIST= EQUIV_NAME= equiv-stage-synth)
 	$(call equiv_check,$*)
 
 # Check the last stage that the flow has reached.

@@ -105,16 +105,22 @@ def quoted_list(items):
 
 
 def write_job(path, arguments):
+    golden = "in/golden.v" if arguments.golden_netlist else "in/reference.v"
     lines = [
         "input_paths:",
-        "  - ['in/reference.v', 'in/reference.v.boxes']",
+        f"  - ['{golden}', 'in/reference.v.boxes']",
         "  - ['in/netlist.v', 'in/reference.v.boxes']",
         f"verilog_design1_top: '{arguments.top}'",
         f"verilog_design2_top: '{arguments.top}'",
         f"liberty_files: {quoted_list(arguments.libs)}",
-        "mode: replace",
+    ]
+    # A netlist that keeps every register under its own name is compared register by register.
+    if arguments.golden_netlist:
+        lines += ["mode: strict", "registers: paired"]
+    else:
+        lines += ["mode: replace", "coarse_cells: true"]
+    lines += [
         "golden_x: free",
-        "coarse_cells: true",
         f"clock: {quoted_list(arguments.clocks)}",
     ]
     if arguments.constants:
@@ -148,6 +154,28 @@ def run_logged(command, log_path, cwd=None, timeout=None, environment=None):
             return None
 
 
+def read_summary(path):
+    rows = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split(None, 1)
+            if len(fields) == 2 and fields[0] not in rows:
+                rows[fields[0]] = fields[1]
+    return rows
+
+
+def check_chain(name, summary, golden_netlist):
+    """Hold the golden netlist to a passed check of the same file against the RTL."""
+    if not os.path.exists(summary):
+        fail_setup(name, f"{summary} is missing, so {golden_netlist} is not proved against the RTL")
+    rows = read_summary(summary)
+    if rows.get("result") != "PASS" or rows.get("exit_code") != "0":
+        fail_setup(name, f"{golden_netlist} did not pass against the RTL ({summary})")
+    if rows.get("netlist_sha256") != sha256_of(golden_netlist):
+        fail_setup(name, f"{summary} was written for another content of {golden_netlist}")
+    return rows
+
+
 def tail(path, count):
     with open(path, errors="replace") as handle:
         return handle.read().splitlines()[-count:]
@@ -167,6 +195,8 @@ def main():
     parser.add_argument("--remove-ports", nargs="*", default=[], help="outputs taken off both designs")
     parser.add_argument("--netlist", help="netlist file")
     parser.add_argument("--database", help="layout database, written out as the netlist")
+    parser.add_argument("--golden-netlist", help="netlist that stands for the RTL, compared register by register")
+    parser.add_argument("--chain", help="summary of the passed check of the golden netlist against the RTL")
     parser.add_argument("--write-netlist", help="script that writes a database's netlist")
     parser.add_argument("--physical-cells", default="", help="cells without function, left out of the netlist")
     parser.add_argument("--fresh", nargs=2, action="append", default=[], metavar=("STAMP", "OUTPUT"))
@@ -188,6 +218,10 @@ def main():
     if not os.path.exists(source_file):
         fail_setup(name, f"{source_file} does not exist; run the flow up to this stage first")
     check_fresh(name, arguments.fresh, arguments.recorded)
+    if bool(arguments.golden_netlist) != bool(arguments.chain):
+        fail_setup(name, "--golden-netlist and --chain go together")
+    if arguments.golden_netlist:
+        check_chain(name, arguments.chain, arguments.golden_netlist)
 
     # Start from an empty folder, so that no earlier report is read.
     inputs = os.path.join(work, "in")
@@ -213,23 +247,28 @@ def main():
         shutil.copyfile(arguments.netlist, full_netlist)
     netlist_sha = sha256_of(full_netlist)
 
-    # Take the scan outputs off a copy of the netlist.
-    netlist = os.path.join(inputs, "netlist.v")
-    if arguments.remove_ports:
-        with open(full_netlist) as handle:
+    # Take the scan outputs off a copy of the netlist, and of the golden netlist.
+    copies = [(full_netlist, os.path.join(inputs, "netlist.v"), source_file)]
+    if arguments.golden_netlist:
+        copies.append((arguments.golden_netlist, os.path.join(inputs, "golden.v"), arguments.golden_netlist))
+    for original, copy, shown in copies:
+        if not arguments.remove_ports:
+            shutil.copyfile(original, copy)
+            continue
+        with open(original) as handle:
             text = handle.read()
         try:
             text = remove_output_ports(text, arguments.top, arguments.remove_ports)
         except ValueError as error:
-            fail_setup(name, f"{source_file}: {error}")
-        with open(netlist, "w") as handle:
+            fail_setup(name, f"{shown}: {error}")
+        with open(copy, "w") as handle:
             handle.write(text)
-        progress(name, "netlist copy without " + ", ".join(arguments.remove_ports))
-    else:
-        shutil.copyfile(full_netlist, netlist)
+    if arguments.remove_ports:
+        progress(name, "netlist copies without " + ", ".join(arguments.remove_ports))
 
-    # Write the reference from the RTL.
-    progress(name, f"reference of {arguments.top} from {len(arguments.sources)} RTL files"
+    # Write the reference from the RTL; beside a golden netlist only its boxes are used.
+    progress(name, f"{'boxes' if arguments.golden_netlist else 'reference'} of {arguments.top} from "
+             f"{len(arguments.sources)} RTL files"
              + (", boxes " + " ".join(arguments.boxes) if arguments.boxes else ""))
     command = ["gatesyn", "ref", "--top", arguments.top, "--threads", str(arguments.threads),
                "-o", os.path.join(inputs, "reference.v"), "--findings", os.path.join(work, "findings.txt")]
@@ -248,6 +287,8 @@ def main():
 
     # Prove.
     write_job(os.path.join(work, "job.yaml"), arguments)
+    if arguments.golden_netlist:
+        progress(name, f"golden is {arguments.golden_netlist}, proved against the RTL in {arguments.chain}")
     progress(name, f"proof with {arguments.threads} threads, wall budget {arguments.wall} s, clocks "
              + " ".join(arguments.clocks)
              + held_text(arguments.constants))
@@ -288,6 +329,8 @@ def main():
         ("exit_code", status),
         ("meaning", VERDICTS.get(status, "unknown exit code")),
         ("verdict", verdict_line),
+        ("golden", f"{arguments.golden_netlist}, register by register; its proof against the RTL is "
+                   f"{arguments.chain}" if arguments.golden_netlist else "RTL"),
         ("netlist_source", source_file),
         ("netlist_sha256", netlist_sha),
         ("ports_removed", " ".join(arguments.remove_ports) or "none"),

@@ -44,7 +44,7 @@ TARGETS = {
 
 # Utilization window round the target, in points, by stage. The core is sized for the cells that the tree and
 # repair add later, so a placed level stands below its target; a routed one may miss it by rounding and repair.
-UTILIZATION_WINDOW = {"placed": (8.0, 6.0), "final": (2.0, 3.0)}
+UTILIZATION_WINDOW = {"placed": (8.0, 6.0), "final": (2.0, 2.0)}
 
 # Cells that pass a scan path on: buffers keep its polarity, inverters turn it.
 BUFFERS = re.compile(r"^(BUF|HB)")

@@ -68,6 +68,12 @@ set column_width [expr {max($tile_width, $memory_width + 10.0)}]
 set vmem_gap [on_sites [expr {$column_width - $memory_width}] $site_width]
 set channel $::env(TOP_TILE_CHANNEL)
 set row_end [on_sites [expr {($core_width - 4 * $column_width - 3 * $channel) / 2}] $site_width]
+# Keep the columns at the phase that routed clean (run R8) within 10.8 um, the common period of the sites, the
+# tracks and the 5.4 um straps. At other phases the router left thousands of spacing markers on M4 at the vector
+# banks' pins, in the columns whose pin edges fell near a strap pair.
+set column_period 10.8
+set column_phase 8.154
+set row_end [expr {$row_end - fmod($row_end - $column_phase + 100 * $column_period, $column_period)}]
 if {$row_end < $channel} {
     error "top macros: a core of $core_width um leaves row ends of $row_end um beside four columns of $column_width um"
 }

@@ -41,8 +41,9 @@ proc gcd {a b} {
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 set step [expr {$site_width * $row_height / [gcd $site_width $row_height] / $microns}]
-# Allow for the buffers, resizing and clock tree that the layout adds to the cells.
-set content [expr {$cell_area * $::env(CORE_AREA_GROWTH) + $macro_area}]
+# Size the core for the cells and taps that the last routed top measured, since the layout's buffers, resizing and
+# clock tree more than double the synthesized cells.
+set content [expr {$::env(TOP_ROUTED_CELL_AREA) + $macro_area}]
 set side [expr {ceil(sqrt($content * 100.0 / $::env(TARGET_UTILIZATION)) / $step) * $step}]
 set margin [expr {ceil($::env(CORE_MARGIN) / $step) * $step}]
 
@@ -51,5 +52,5 @@ set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die $die]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $side}] [expr {$margin + $side}]]
 unset -nocomplain ::env(CORE_UTILIZATION)
 
-puts [format "Top outline: %.1f um2 of cells and %.1f um2 in %d macros at %s%% give a core of %.3f um and a die of %.3f um a side" \
-    $cell_area $macro_area $macros $::env(TARGET_UTILIZATION) $side $die]
+puts [format "Top outline: %.1f um2 of routed cells and taps (%.1f um2 synthesized) and %.1f um2 in %d macros at %s%% give a core of %.3f um and a die of %.3f um a side" \
+    $::env(TOP_ROUTED_CELL_AREA) $cell_area $macro_area $macros $::env(TARGET_UTILIZATION) $side $die]

@@ -38,9 +38,10 @@ export GDS_ALLOW_EMPTY = fake.*
 # Floorplan
 # The square core holds cells and macros at the target utilization; the bands are derived from it.
 export TARGET_UTILIZATION = 60
-# Placement, timing repair and the tree add about a tenth to the top's cell area.
-export CORE_AREA_GROWTH = 1.10
-export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_outline.tcl
+# Standard cells and taps of the laid-out top, measured at global route (8,362 um2 in run R12a, 1.4 times the
+# synthesized area); the outline holds them and the macros at the target utilization.
+export TOP_ROUTED_CELL_AREA = 8362
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/tools/top_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
 # The macro placer keeps cells out of a halo round each macro; the bands already leave channels, so the halo
 # stays as narrow as the rows' own.
@@ -48,7 +49,7 @@ export MACRO_PLACE_HALO = 2 2
 export TOP_TILE_CHANNEL = 10
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/top_tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
-FLOORPLAN_MORE_SCRIPTS = $(FLOW_SCRIPTS)/top_bumps.tcl
+FLOORPLAN_MORE_SCRIPTS = $(FLOW_SCRIPTS)/top_bumps.tcl $(FLOW_SCRIPTS)/top_outline.tcl
 export MAX_ROUTING_LAYER = M7
 
 # Power grid above M7 and the bump array
@@ -84,8 +85,9 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 # the tile. The tiles' clock pins count with the insertion delay of their views.
 CTS_BUFFERS = $(foreach size,8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
 # Buffer the trunk every 60 um: the clock port's net to the tiles' clock pins and the muxes reached 103 ps of slew
-# at the typical corner without it.
-export CTS_ARGS = -max_skew 30 -max_slew 60 -distance_between_buffers 60 -buf_list {$(CTS_BUFFERS)}
+# at the typical corner without it. The tree aims 10 ps under the 60 ps limit, which two pins missed at the typical
+# corner when it aimed at the limit itself (61.7 ps, run R9).
+export CTS_ARGS = -max_skew 30 -max_slew 50 -distance_between_buffers 60 -buf_list {$(CTS_BUFFERS)}
 # The SRAM clock pins stay on the tree as sinks of their own. Hanging them on the nearest buffer's input after the
 # tree, to clock them ahead of the registers, loaded trunk nets with long stubs and spread the registers' clock
 # from 137 to 957 ps (run R8); balanced with the registers, the SRAMs' hold repairs with few buffers.

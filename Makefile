@@ -6,7 +6,7 @@ LEVEL_MAKE = $(MAKE) --no-print-directory -f tools/flow.mk BUILD_DIR=$(BUILD_DIR
 STAGES = synth floorplan place cts grt route eco final views power-sources report-place report-cts report-grt report-final report-clock \
     picture picture-routed def check-floorplan check-final
 
-.PHONY: help tile top check-top signoff measure-top macro-views lane-counts test-check-floorplan test-measure measure-tile ci signoff-function \
+.PHONY: help tile top check-top signoff measure-top macro-views lane-counts test-check-floorplan test-measure measure-tile ci signoff-function handoff \
     $(addsuffix -tile,$(STAGES)) $(addsuffix -top,$(STAGES))
 
 help:
@@ -46,6 +46,10 @@ help:
 	@echo "  make measure-tile          SLVT share, hold-buffer area, utilization and scan chains of the routed tile"
 	@echo "  make equiv                 equivalence of each level's last netlist with its RTL"
 	@echo
+	@echo "Release:"
+	@echo "  make handoff               GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and mode SDCs of both levels,"
+	@echo "                             with a manifest of commit and checksums, in build/handoff/"
+	@echo
 	@echo "Studies and tests:"
 	@echo "  make lane-counts           tile cell counts at LANES = 2 and 4"
 	@echo "  make test-check-floorplan  the floorplan check must reject tests/cases/floorplan_bad.def"
@@ -83,7 +87,7 @@ TILE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 measure-tile: final-tile
-	python3 scripts/measure_cells.py --level tile --def $(BUILD_DIR)/wre_tile/final/wre_tile.def --lef $(TILE_LEFS) --tolerance 8
+	python3 scripts/measure_cells.py --level tile --def $(BUILD_DIR)/wre_tile/final/wre_tile.def --lef $(TILE_LEFS) --tolerance 2
 	python3 scripts/measure_scan.py --level tile $(BUILD_DIR)/wre_tile/final/wre_tile.def
 
 # SRAM Liberty without the platform's placeholder power, for sign-off's power and drop analysis
@@ -100,7 +104,7 @@ TOP_LEFS = $(TILE_LEFS) $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_2
     $(BUILD_DIR)/wre_tile/views/wre_tile.lef
 
 measure-top: final-top
-	python3 scripts/measure_cells.py --level top --def $(BUILD_DIR)/wre_top/final/wre_top.def --lef $(TOP_LEFS) --tolerance 8
+	python3 scripts/measure_cells.py --level top --def $(BUILD_DIR)/wre_top/final/wre_top.def --lef $(TOP_LEFS) --tolerance 2
 	python3 scripts/measure_scan.py --level top --tile-netlist $(BUILD_DIR)/wre_tile/final/wre_tile.v \
 	    $(BUILD_DIR)/wre_top/final/wre_top.v
 
@@ -123,7 +127,7 @@ test-check-floorplan:
 
 # Each measurement script must reject its bad input with the named failure.
 test-measure:
-	@! python3 scripts/measure_cells.py --level tile --def tests/cases/measure_cells_bad.def --lef $(TILE_LEFS) --tolerance 8 >$(BUILD_DIR)/measure_bad_cells.txt
+	@! python3 scripts/measure_cells.py --level tile --def tests/cases/measure_cells_bad.def --lef $(TILE_LEFS) --tolerance 2 >$(BUILD_DIR)/measure_bad_cells.txt
 	@grep -q "^FAIL.*SLVT" $(BUILD_DIR)/measure_bad_cells.txt
 	@! python3 scripts/measure_scan.py --level tile tests/cases/measure_scan_broken_chain.def >$(BUILD_DIR)/measure_bad_chain.txt
 	@grep -q "^FAIL.*chain" $(BUILD_DIR)/measure_bad_chain.txt
@@ -136,3 +140,4 @@ test-measure:
 include tools/equivalence.mk
 include tools/netlist_sim.mk
 include tools/flat_timing.mk
+include flow/handoff.mk

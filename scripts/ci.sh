@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Continuous integration steps
 set -uo pipefail
-cd "$(dirname "$0")/.."
+cd "$(dirname "$0")/.." || exit 1
 
 out=build/ci
 rm -rf "$out"
@@ -12,16 +12,18 @@ mkdir -p "$out"
 step() {
     local name=$1
     shift
+    local start
+    start=$(date +%s)
     echo "ci: $name: started $(date +%T)"
     if "$@" >"$out/$name.log" 2>&1; then
         echo passed >"$out/$name.result"
-        echo "ci: $name: passed $(date +%T)"
+        echo "ci: $name: passed $(date +%T), $(( $(date +%s) - start )) s"
         return
     fi
-    echo "ci: $name: failed $(date +%T), last lines of $out/$name.log:"
+    echo "ci: $name: failed $(date +%T), $(( $(date +%s) - start )) s, last lines of $out/$name.log:"
     tail -n 25 "$out/$name.log"
     local row
-    row=$(grep -E "^$name[[:space:]]" signoff/pending 2>/dev/null || true)
+    row=$(grep -E "^${name}[[:space:]]" signoff/pending 2>/dev/null || true)
     if [ -n "$row" ]; then
         echo listed >"$out/$name.result"
         echo "ci: $name: listed in signoff/pending: $row"
@@ -30,46 +32,59 @@ step() {
     fi
 }
 
+# Cores are shared out on the 15 of the machine. The layout flows keep their default THREADS (8), which also
+# stands in their synthesis stamp: another value in any one make call would rebuild that level from synthesis.
+# Every sign-off run gets its own -j, since it takes all cores by default.
+LAYOUT_GROUPS=corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,placement,macros,grid,routing,antenna
+FUNCTION_GROUPS=lock,design,bench,coverage,mutants
+
 # SRAM Liberty without placeholder power, which every sign-off configuration names
 make macro-views
 
-# Function checks of both levels run beside the layout.
-step function-tile signoff run signoff/wre_tile.toml --only lock,design,bench,coverage,mutants \
-    --out "$out/so-function-tile" &
+# Function checks of both levels, beside all of the layout
+step function-tile signoff run signoff/wre_tile.toml -j 2 --only "$FUNCTION_GROUPS" --out "$out/so-function-tile" &
 function_tile=$!
-sleep 30
-step function-top signoff run signoff/wre_top.toml --only lock,design,bench,coverage,mutants \
-    --out "$out/so-function-top" &
+(
+    sleep 30
+    step function-top signoff run signoff/wre_top.toml -j 3 --only "$FUNCTION_GROUPS" --out "$out/so-function-top"
+) &
 function_top=$!
 
 # Layout of the tile through detailed routing, its views and its checks
 step flow-tile make tile
-
-# Self-tests of the project's checks, which read the tile's netlist
-step check-scripts make test-check-floorplan test-measure test-equiv-bad test-flat-timing
 step measure-tile make measure-tile
-step early-tile signoff run signoff/wre_tile.toml --early build/wre_tile/placed.def --out "$out/so-early-tile" &
-early_tile=$!
-step equivalence-tile make equiv-tile &
-equivalence_tile=$!
-LAYOUT_GROUPS=corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,placement,macros,grid,routing,antenna
-step layout-tile signoff run signoff/wre_tile.toml --only "$LAYOUT_GROUPS" --out "$out/so-layout-tile"
+
+# The tile's remaining checks run beside the top's layout. They only read the tile's results, and no make call
+# among them refreshes a level's stamps, which the top's layout does for the tile's views.
+(
+    step check-scripts make test-check-floorplan test-measure test-equiv-bad test-flat-timing
+    step equivalence-tile make equiv-tile
+    step early-tile signoff run signoff/wre_tile.toml -j 2 --early build/wre_tile/placed.def --out "$out/so-early-tile"
+) &
+tile_checks=$!
+step layout-tile signoff run signoff/wre_tile.toml -j 3 --only "$LAYOUT_GROUPS" --out "$out/so-layout-tile" &
+layout_tile=$!
 
 # Layout of the top through detailed routing, with the tile's views
 step flow-top make top
-step check-top make check-top
-step measure-top make measure-top
-step early-top signoff run signoff/wre_top.toml --early build/wre_top/placed.def --out "$out/so-early-top" &
-early_top=$!
-step layout-top signoff run signoff/wre_top.toml --only "$LAYOUT_GROUPS" --out "$out/so-layout-top"
 
-# Netlist simulations of the final netlists, and their bad inputs
-step netlist-simulations make sim-netlists test-netlist-sims
+# The top's checks run beside its sign-off layout groups. The make calls that refresh the top's stamps stay in one
+# sequence. check-top's own rule would run the top's reports and feed points again, which flow-top has just done,
+# so its two checks are called by name.
+(
+    step check-top make report-clock-top check-final-top
+    step measure-top make measure-top
+    step equivalence_top make equiv-top
+) &
+top_checks=$!
+(
+    step early-top signoff run signoff/wre_top.toml -j 2 --early build/wre_top/placed.def --out "$out/so-early-top"
+    step netlist-simulations make sim-netlists test-netlist-sims
+) &
+top_simulations=$!
+step layout-top signoff run signoff/wre_top.toml -j 8 --only "$LAYOUT_GROUPS" --out "$out/so-layout-top"
 
-# Equivalence of the top's routed netlist with its RTL
-step equivalence_top make equiv-top
-
-wait "$function_tile" "$function_top" "$early_tile" "$equivalence_tile" "$early_top"
+wait "$function_tile" "$function_top" "$tile_checks" "$layout_tile" "$top_checks" "$top_simulations"
 
 # Tally; a step that left no result failed
 for name in function-tile function-top flow-tile check-scripts measure-tile early-tile equivalence-tile layout-tile \

@@ -30,6 +30,7 @@ set_output_delay {*}$shift -max 5000 $outputs
 set_output_delay {*}$shift -min 0 $outputs
 
 # Scan enable
-# A tile of shift group g+1 sees scan_en change 550 ps before its own edge, so its tree must be that fast.
-set_input_delay {*}$shift -max 9450 [get_ports scan_en]
+# scan_en changes only in a tester period without shift edges, so it has a whole period to reach every group's
+# flip-flops. The tile takes half of it, like its other inputs; the tester and the top's tree take the rest.
+set_input_delay {*}$shift -max 5000 [get_ports scan_en]
 set_input_delay {*}$shift -min 0 [get_ports scan_en]

@@ -47,10 +47,16 @@ set_output_delay {*}$shift -max 5000 $outputs
 set_output_delay {*}$shift -min 0 $outputs
 
 # Scan enable
-# The shift groups leave no edge-free window longer than 2 ns, so scan_en changes within 1 ns of group 0's edge.
+# scan_en changes only in a tester period in which no shift clock pulses, within 1 ns of the time of group 0's
+# edge. Group 0 samples it at its edge one period later, which is the default check.
 set first [at_mean_arrival scan_clk_g0]
 set_input_delay {*}$first -max 1000 [get_ports scan_en]
 set_input_delay {*}$first -min 0 [get_ports scan_en]
+set later_groups [get_clocks {scan_clk_g1 scan_clk_g2 scan_clk_g3 scan_clk_g4}]
+# Check setup at the edge of groups 1 to 4 in the period after the change, since they do not pulse in its own.
+set_multicycle_path -setup 2 -from [get_ports scan_en] -to $later_groups
+# Check hold at their last edge before the change, one period earlier; the netlist simulation asserts the protocol.
+set_multicycle_path -hold 1 -from [get_ports scan_en] -to $later_groups
 
 # Scan chains
 # Chains 4t to 4t+3 belong to tile t and its group t/2, chains 32 to 35 to the top's group 4.

@@ -170,6 +170,9 @@ Each script must fail on the bad inputs in ``tests/cases/`` with the line shown.
        (``make test-netlist-sims``)
      - a scan enable tied low, a stuck SRAM bit, a control flip-flop that loses its reset
      - ``1 of 4 chains failed``, ``BIST_FAIL names the vector bank 13``, ``unknown after reset``
+   * - ``netlist_scan_enable_with_edges.sed`` (``make test-netlist-sims``)
+     - the tester's quiet periods taken out, so that ``scan_en`` changes in a period with shift edges
+     - ``scan protocol wre_top: FAIL``
 
 Limits
 ------

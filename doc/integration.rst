@@ -187,7 +187,7 @@ engine's clock latency out of your share. The minimum delay is 0 on both sides.
      - shift
    * - ``scan_en``
      - ``scan_clk_g0``
-     - changes 0 to 1 ns after the rising edge
+     - changes 0 to 1 ns into a quiet tester period, see "Test protocol"
      - shift
    * - ``rst_n``, ``hresetn``
      - none
@@ -419,7 +419,7 @@ Test
      - the five scan clocks, ``clk`` and ``hclk`` held low
 
 The constraints of the shift mode leave ``scan_en`` free. They time both shift (``scan_en`` high) and capture
-(``scan_en`` low) on the scan clocks.
+(``scan_en`` low) on the scan clocks, and they time ``scan_en`` itself by the test protocol below.
 
 Chains
 ~~~~~~
@@ -461,24 +461,40 @@ The chains are stitched by location during placement. Their lengths come from th
 table. The stagger keeps each shift edge to at most a quarter of the engine's scan flip-flops. If you drive group
 ``g`` of all four engines from one clock, each edge still clocks the same share of the chip's scan flip-flops.
 
-Shift sequence
-~~~~~~~~~~~~~~
+Test protocol
+~~~~~~~~~~~~~
+
+The tester runs at 10 ns a period, and each period starts at the time of group 0's rising edge. In a shift or a
+capture period the clock of each group ``g`` rises once, ``2g`` ns after the period's start, and stays high for 5 ns.
+A quiet period has no edge. ``scan_en`` is high for a whole shift period, low for a whole capture period, and
+changes only in a quiet period, 0 to 1 ns after its start.
 
 1. Reset the engine in functional mode, with ``clk`` and ``hclk`` running.
 2. Stop ``clk`` and ``hclk`` low, with the scan clocks low, and set ``test_mode`` high. It stays high through shift
    and capture.
-3. Raise ``scan_en`` within 1 ns after a rising edge of ``scan_clk_g0``.
-4. Run the five scan clocks at 100 MHz, group ``g``'s rising edge ``2g`` ns after group 0's in each period. Change
-   ``scan_in[i]`` after its group's rising edge and settle it within 5 ns. The testbench changes it at the group's
-   falling edge. ``scan_out[i]`` is valid from 5 ns after its group's rising edge until the next one.
-5. To capture, lower ``scan_en`` within 1 ns after a rising edge of ``scan_clk_g0``, clock the groups once, and
-   raise ``scan_en`` again in the same way.
-6. To return to functional operation, stop the scan clocks low, lower ``scan_en`` and ``test_mode``, start ``clk``
+3. Raise ``scan_en`` in a quiet period.
+4. Run shift periods to load the pattern. Change ``scan_in[i]`` after its group's rising edge and settle it within
+   5 ns. The testbench changes it at the group's falling edge. ``scan_out[i]`` is valid from 5 ns after its group's
+   rising edge until the next one.
+5. To capture, run a quiet period in which ``scan_en`` falls, one capture period, and a quiet period in which
+   ``scan_en`` rises. The groups capture in order, group 0 first, so group ``g`` takes in the captured values of
+   groups 0 to ``g-1``. Your pattern generator must model the five clocks in that order.
+6. Run shift periods to unload the response, loading the next pattern at the same time.
+7. To return to functional operation, stop the scan clocks low, lower ``scan_en`` and ``test_mode``, start ``clk``
    and ``hclk`` and reset the engine.
 
-``scan_en`` may change only in the first nanosecond after group 0's edge because the five groups leave no window
-without an edge longer than 2 ns, and ``scan_en`` must reach the tiles of group 1 before their edge.
-``make sim-chains-top`` flushes data through all 36 chains of the netlists with the staggered clocks.
+``scan_en`` reaches about 30,000 scan enables and clock-gate test enables, through a buffer tree in the top and one
+in each tile. The five groups leave no window without an edge longer than 2 ns, so a change in a shift or capture
+period would have to reach the tiles of the next group within about 1 ns, which the tree cannot do. In a quiet
+period the change has at least 9 ns to group 0 and ``2g`` ns more to group ``g``. The constraints of the shift mode
+time ``scan_en`` from 1 ns after group 0's edge, to group 0's edge of the next period and, as a multicycle path of
+two periods, to the edges of groups 1 to 4 in the next period. Hold is checked against the last edge of each group
+before the change. Inside the tile, ``scan_en`` has half the period from its pin, like the tile's other inputs.
+
+A tester program that changes ``scan_en`` in a period with edges breaks these constraints. ``make sim-chains-top``
+runs this protocol on the netlists with the staggered clocks: it flushes data through all 36 chains, captures once,
+and flushes again, and it fails on any change of ``scan_en`` in a period with an edge or later than 1 ns into its
+period. ``make sim-chains-tile`` does the same for the tile on its own clock.
 
 Memory BIST
 ~~~~~~~~~~~

@@ -596,6 +596,78 @@ four groups, one after the other: group ``g`` holds the instruction banks and ve
 ``2g+1``. BIST destroys the banks' contents. When it ends, ``BIST_DONE`` is set and the fail bits name each SRAM that
 read a wrong value. While BIST runs ``ld_ready`` is low and START gets an ERROR response.
 
+Scan test
+~~~~~~~~~
+
+With ``test_mode`` high, the scan clocks take the place of ``clk`` and ``hclk``, and the 36 chains shift on the rising
+edge of their group's clock while ``scan_en`` is high. The tester runs at a period of 10 ns. A period starts at the
+time of group 0's rising edge, and in a period with pulses the clock of group ``g`` rises ``2g`` ns after the start
+and stays high for 5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clock
+     - Rising edge
+     - Flip-flops
+     - Chains
+   * - 0
+     - ``scan_clk_g0``
+     - 0 ns
+     - tiles 0 and 1
+     - 0 to 7
+   * - 1
+     - ``scan_clk_g1``
+     - 2 ns
+     - tiles 2 and 3
+     - 8 to 15
+   * - 2
+     - ``scan_clk_g2``
+     - 4 ns
+     - tiles 4 and 5
+     - 16 to 23
+   * - 3
+     - ``scan_clk_g3``
+     - 6 ns
+     - tiles 6 and 7
+     - 24 to 31
+   * - 4
+     - ``scan_clk_g4``
+     - 8 ns
+     - the top's own, and the SRAM clocks
+     - 32 to 35
+
+Every tester period is one of three kinds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Period
+     - Scan clocks
+     - ``scan_en``
+   * - shift
+     - every group pulses once
+     - high for the whole period
+   * - capture
+     - every group pulses once
+     - low for the whole period
+   * - quiet
+     - no group pulses
+     - may change, 0 to 1 ns after the period's start
+
+``scan_en`` changes only in a quiet period. It then has until group 0's edge in the next period, at least 9 ns, to
+reach every scan enable, and group ``g`` gives it ``2g`` ns more. A pattern is loaded by shift periods and captured
+by the sequence quiet (``scan_en`` falls), capture, quiet (``scan_en`` rises). The shift periods that follow unload
+the response while they load the next pattern. A change of ``scan_en`` in a shift or capture period breaks the
+protocol, and the state of the chains after it is not defined.
+
+In the capture period the groups capture in order, group 0 first. A flip-flop of group ``g`` therefore takes in the
+captured values of groups 0 to ``g-1`` and the loaded values of groups ``g`` to 4. A tile's flip-flops capture only
+while its root clock gate is enabled (``clk_en`` high or ``rst_n`` low), and a gated register group of the top only
+while its enable is high, as in functional operation. In shift periods every clock gate is held open by
+``scan_en``.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 

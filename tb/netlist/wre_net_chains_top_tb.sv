@@ -1,15 +1,31 @@
-// Top scan chain flush
+// Top scan chain flush and capture
 
 `timescale 1ns/1ps
 
 module wre_net_chains_top_tb;
   `include "chains.svh"
 
-  localparam real SCAN_PERIOD_NS = 10.0;
-  localparam real GROUP_STAGGER_NS = 2.0;
   localparam int GROUPS = 5;
+  localparam int CHECKED_BITS = 200;
+  localparam int QUIET_PERIODS = 1;
 
-  logic [GROUPS-1:0] scan_clock = '0;
+  // Return the number of shifts that loads every chain and checks CHECKED_BITS bits of each
+  function automatic int shift_count();
+    int longest = 0;
+    for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+      longest = CHAIN_LENGTH[chain] > longest ? CHAIN_LENGTH[chain] : longest;
+    end
+    return longest + CHECKED_BITS;
+  endfunction
+
+  localparam int SHIFTS = shift_count();
+
+  logic [GROUPS-1:0] scan_clock;
+  logic scan_en;
+  logic finished;
+  int protocol_violations;
+  int enable_changes;
+  int shift_edges;
   logic [35:0] scan_in;
   wire [35:0] scan_out;
   wire ld_ready;
@@ -57,23 +73,33 @@ module wre_net_chains_top_tb;
     .scan_clk_g3(scan_clock[3]),
     .scan_clk_g4(scan_clock[4]),
     .test_mode(1'b1),
-    .scan_en(1'b1),
+    .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
 
-  // Group clocks, each rising 2 ns after the one before, group 0 first at 10 ns
-  for (genvar group = 0; group < GROUPS; group++) begin : g_clock
-    initial begin
-      #(SCAN_PERIOD_NS + group * GROUP_STAGGER_NS);
-      forever begin
-        scan_clock[group] = 1'b1;
-        #(SCAN_PERIOD_NS / 2);
-        scan_clock[group] = 1'b0;
-        #(SCAN_PERIOD_NS / 2);
-      end
-    end
-  end
+  // Tester: shift, capture and shift again, group g's edge 2g ns into each period, and scan_en changing only in
+  // periods without an edge
+  wre_net_scan_tester #(
+    .GROUPS(GROUPS),
+    .QUIET_PERIODS(QUIET_PERIODS),
+    .SHIFTS(SHIFTS)
+  ) u_tester (
+    .scan_clock(scan_clock),
+    .scan_en(scan_en),
+    .finished(finished)
+  );
+
+  wre_net_scan_protocol #(
+    .GROUPS(GROUPS),
+    .LEVEL("wre_top")
+  ) u_protocol (
+    .scan_clock(scan_clock),
+    .scan_en(scan_en),
+    .violations(protocol_violations),
+    .changes(enable_changes),
+    .edges(shift_edges)
+  );
 
   // Chains 4t to 4t+3 run through tile t, in group t/2; chains 32 to 35 are the top's own, in group 4.
   for (genvar chain = 0; chain < CHAIN_COUNT; chain++) begin : g_chain
@@ -83,9 +109,12 @@ module wre_net_chains_top_tb;
       .CHAIN(chain),
       .LENGTH(CHAIN_LENGTH[chain]),
       .INVERTS(CHAIN_INVERTS[chain]),
+      .CHECKED_BITS(CHECKED_BITS),
       .CLOCK_NAME($sformatf("scan_clk_g%0d", GROUP))
     ) u_check (
       .scan_clock(scan_clock[GROUP]),
+      .scan_en(scan_en),
+      .finished(finished),
       .scan_in(scan_in[chain]),
       .scan_out(scan_out[chain]),
       .done(done[chain]),
@@ -95,11 +124,19 @@ module wre_net_chains_top_tb;
 
   // Verdict
   initial begin
-    wait (&done);
-    if (&passed) begin
-      $display("chain flush wre_top: PASS, %0d of %0d chains at %0.3f ns", CHAIN_COUNT, CHAIN_COUNT, $realtime);
+    wait (finished && &done);
+    if (protocol_violations == 0) begin
+      $display("scan protocol wre_top: PASS, %0d changes of scan_en, %0d shift and capture edges", enable_changes,
+               shift_edges);
     end else begin
+      $error("scan protocol wre_top: FAIL, %0d violations", protocol_violations);
+    end
+    if (!(&passed)) begin
       $error("chain flush wre_top: FAIL, %0d of %0d chains failed", CHAIN_COUNT - $countones(passed), CHAIN_COUNT);
+    end else if (protocol_violations != 0) begin
+      $error("chain flush wre_top: FAIL, every chain passed but the stimulus broke the scan protocol");
+    end else begin
+      $display("chain flush wre_top: PASS, %0d of %0d chains at %0.3f ns", CHAIN_COUNT, CHAIN_COUNT, $realtime);
     end
     $finish;
   end

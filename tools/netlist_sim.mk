@@ -1,4 +1,4 @@
-# Netlist simulations in Poppy: scan chain flush, memory BIST and four-state reset
+# Netlist simulations in Poppy: scan chain flush and capture, memory BIST and four-state reset
 
 SHELL := /bin/bash
 BUILD_DIR ?= build
@@ -88,8 +88,12 @@ define netsim_simulate
 	fi
 endef
 
-# Chain flush: the chains are traced first, and the bench checks every traced chain even where another fails.
-NETSIM_CHAIN_BENCH = tb/netlist/wre_net_chain_check.sv
+# Chain flush and capture: the chains are traced first, and the bench checks every traced chain even where another
+# fails. The tester keeps to the scan protocol, which the bench asserts.
+NETSIM_CHAIN_BENCH = tb/netlist/wre_net_chain_check.sv tb/netlist/wre_net_scan_tester.sv \
+    tb/netlist/wre_net_scan_protocol.sv
+NETSIM_CHAIN_TILE_BENCH ?= tb/netlist/wre_net_chains_tile_tb.sv
+NETSIM_CHAIN_TOP_BENCH ?= tb/netlist/wre_net_chains_top_tb.sv
 
 sim-chains-tile: $(NETSIM_MODELS)
 	@$(call netsim_need,$(NETSIM_TILE_NETLIST),$@)
@@ -99,7 +103,7 @@ sim-chains-tile: $(NETSIM_MODELS)
 	    $(NETSIM_TILE_NETLIST) || status=1; \
 	test -f $(NETSIM_DIR)/chains-tile$(NETSIM_VARIANT)/chains.svh || exit 1; \
 	$(call netsim_simulate,chains-tile$(NETSIM_VARIANT),wre_net_chains_tile_tb, \
-	    $(NETSIM_CHAIN_BENCH) tb/netlist/wre_net_chains_tile_tb.sv +incdir+$(NETSIM_DIR)/chains-tile$(NETSIM_VARIANT) \
+	    $(NETSIM_CHAIN_BENCH) $(NETSIM_CHAIN_TILE_BENCH) +incdir+$(NETSIM_DIR)/chains-tile$(NETSIM_VARIANT) \
 	    -v $(NETSIM_TILE_NETLIST),chain flush wre_tile)
 
 sim-chains-top: $(NETSIM_MODELS)
@@ -111,7 +115,7 @@ sim-chains-top: $(NETSIM_MODELS)
 	    --out $(NETSIM_DIR)/chains-top$(NETSIM_VARIANT)/chains.svh $(NETSIM_TOP_NETLIST) || status=1; \
 	test -f $(NETSIM_DIR)/chains-top$(NETSIM_VARIANT)/chains.svh || exit 1; \
 	$(call netsim_simulate,chains-top$(NETSIM_VARIANT),wre_net_chains_top_tb, \
-	    $(NETSIM_CHAIN_BENCH) tb/netlist/wre_net_chains_top_tb.sv +incdir+$(NETSIM_DIR)/chains-top$(NETSIM_VARIANT) \
+	    $(NETSIM_CHAIN_BENCH) $(NETSIM_CHAIN_TOP_BENCH) +incdir+$(NETSIM_DIR)/chains-top$(NETSIM_VARIANT) \
 	    -v $(NETSIM_TOP_NETLIST) -v $(NETSIM_TILE_NETLIST) $(NETSIM_SRAMS),chain flush wre_top)
 
 # Memory BIST over the AHB-Lite port, with the tiles as their netlist
@@ -183,6 +187,10 @@ test-netlist-sims: $(NETSIM_MODELS)
 	    $(NETSIM_BAD)/chains/wre_tile.v,1)
 	$(call netsim_bad_run,sim-chains-tile,NETSIM_TILE_NETLIST=$(NETSIM_BAD)/chains/wre_tile.v, \
 	    $(NETSIM_DIR)/chains-tile-bad/sim.log,chain flush wre_tile: FAIL$(comma) 1 of 4 chains failed)
+	$(call netsim_bad_copy,tests/cases/netlist_scan_enable_with_edges.sed,$(NETSIM_CHAIN_TOP_BENCH), \
+	    $(NETSIM_BAD)/protocol/wre_net_chains_top_tb.sv,1)
+	$(call netsim_bad_run,sim-chains-top,NETSIM_CHAIN_TOP_BENCH=$(NETSIM_BAD)/protocol/wre_net_chains_top_tb.sv, \
+	    $(NETSIM_DIR)/chains-top-bad/sim.log,scan protocol wre_top: FAIL)
 	$(call netsim_bad_copy,tests/cases/netlist_bist_stuck_bit.sed,$(NETSIM_VECTOR_MODEL), \
 	    $(NETSIM_BAD)/bist/fakeregfile_128x64.sv,2)
 	$(call netsim_bad_copy,tests/cases/netlist_bist_stuck_bit.sed,$(NETSIM_TOP_NETLIST),$(NETSIM_BAD)/bist/wre_top.v,1)

@@ -8,6 +8,9 @@ BUILD_DIR ?= build
 THREADS ?= 8
 include flow/$(LEVEL)/config.mk
 
+# Cells that layout may not use; a level may free some that synthesis may not use.
+LAYOUT_DONT_USE ?= $(FLOW_DONT_USE)
+
 # Tools
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
@@ -117,9 +120,15 @@ synth: $(SYNTH_NETLIST)
 
 # ==== Layout stages in the ORFS flow, run by laypnr
 
+# laypnr's tree builder builds the latency that the top's hook sets on the vector banks' write clock pins as skew
+# only when asked.
+ifneq ($(TOP_SRAM_WRITE_LEAD),)
+CTS_ARGS += -latency_as_skew
+endif
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(LEVEL)/config.mk \
     WORK_HOME=$(ORFS_HOME) FLOW_VARIANT=base OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
-    DONT_USE_CELLS="$(FLOW_DONT_USE)" SCAN_CHAIN_PORTS="$(SCAN_CHAIN_PORTS)"
+    DONT_USE_CELLS="$(LAYOUT_DONT_USE)" SCAN_CHAIN_PORTS="$(SCAN_CHAIN_PORTS)"
 
 # Run ORFS steps and print the time they took.
 # $(1) name, $(2) ORFS targets
@@ -130,7 +139,7 @@ define run_orfs
 	echo "$(1) took $$(( $$(date +%s) - start )) s"
 endef
 
-FLOORPLAN_SETTINGS = TARGET_UTILIZATION CORE_AREA_GROWTH FLOW_DONT_USE ASAP7_USE_VT CORNERS SCAN_EXCLUDE MACRO_NAMES \
+FLOORPLAN_SETTINGS = TARGET_UTILIZATION CORE_AREA_GROWTH LAYOUT_DONT_USE ASAP7_USE_VT CORNERS SCAN_EXCLUDE MACRO_NAMES \
     $(sort $(filter TOP_%,$(.VARIABLES)))
 FLOORPLAN_SCRIPTS = $(PDN_TCL) $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(MACRO_PLACEMENT_TCL) $(TAPCELL_TCL) \
     $(FLOORPLAN_MORE_SCRIPTS) $(FLOW_SCRIPTS)/scan_cells.tcl
@@ -146,7 +155,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
-PLACE_SETTINGS = FLOW_DONT_USE SCAN_CHAIN_PORTS SCAN_PORT_EDGE
+PLACE_SETTINGS = LAYOUT_DONT_USE SCAN_CHAIN_PORTS SCAN_PORT_EDGE
 PLACE_SCRIPTS = $(PRE_IO_PLACEMENT_TCL) $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(POST_DETAIL_PLACE_TCL)
 
 $(STAMPS)/place: $(RESULTS)/2_floorplan.odb FORCE
@@ -160,7 +169,7 @@ place: $(RESULTS)/3_place.odb $(LEVEL_DIR)/placed.def
 # ==== Clock tree, routing and finishing in the ORFS flow, run by laypnr
 
 # Project settings that each later stage reads beside its own ORFS variables
-LAYOUT_SETTINGS = FLOW_DONT_USE CORNERS LAYER_PARASITICS_FILE
+LAYOUT_SETTINGS = LAYOUT_DONT_USE CORNERS LAYER_PARASITICS_FILE
 FASTROUTE_SCRIPT = $(or $(FASTROUTE_TCL),$(PLATFORM_DIR)/fastroute.tcl)
 RC_SCRIPT = $(or $(LAYER_PARASITICS_FILE),$(PLATFORM_DIR)/setRC.tcl)
 
@@ -168,7 +177,7 @@ RC_SCRIPT = $(or $(LAYER_PARASITICS_FILE),$(PLATFORM_DIR)/setRC.tcl)
 CTS_SCRIPTS = $(PRE_CTS_TCL) $(POST_CTS_TCL) $(LAYER_PARASITICS_FILE) $(FLOW_SDC)
 
 $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
-	$(call refresh_stamp,$@,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CTS_SCRIPTS),$(call stage_settings,cts,$(LAYOUT_SETTINGS)))
+	$(call refresh_stamp,$@,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CTS_SCRIPTS),$(call stage_settings,cts,$(LAYOUT_SETTINGS) TOP_SRAM_WRITE_LEAD))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(call run_orfs,cts,do-cts)
@@ -203,13 +212,13 @@ route: $(RESULTS)/5_route.odb
 ECO_SCRIPTS = $(PROJECT_ROOT)/tools/eco.tcl $(RC_SCRIPT) $(FLOW_SDC)
 
 $(STAMPS)/eco: $(RESULTS)/5_route.odb FORCE
-	$(call refresh_stamp,$@,$(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS),$(call settings_of,HOLD_SLACK_MARGIN FLOW_DONT_USE MACRO_LIBS MACRO_LIBS_fast))
+	$(call refresh_stamp,$@,$(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS),$(call settings_of,HOLD_SLACK_MARGIN LAYOUT_DONT_USE MACRO_LIBS MACRO_LIBS_fast))
 
 $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco
 	@echo "eco of $(DESIGN_NAME) in $(RESULTS)"
 	@start=$$(date +%s); ODB_IN=$(RESULTS)/5_3_fillcell.odb ODB_OUT=$@ FLOW_SDC=$(FLOW_SDC) RC_TCL=$(RC_SCRIPT) \
 	LIBS_SLOW="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" LIBS_FAST="$(FAST_CELL_LIBS) $(MACRO_LIBS_fast)" \
-	DONT_USE_CELLS="$(FLOW_DONT_USE)" HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
+	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
 	$(LAYPNR) -exit -no_init -threads $(THREADS) $(PROJECT_ROOT)/tools/eco.tcl >$(LEVEL_DIR)/eco.log 2>&1 \
 	    || { tail -n 40 $(LEVEL_DIR)/eco.log; echo "eco failed, see $(LEVEL_DIR)/eco.log"; exit 1; }; \
 	echo "eco took $$(( $$(date +%s) - start )) s"

@@ -84,10 +84,14 @@ set_input_delay {*}$shift -max 5000 -add_delay $shift_inputs
 set_input_delay {*}$shift -min 0 -add_delay $shift_inputs
 set_output_delay {*}$shift -max 5000 -add_delay $shift_outputs
 set_output_delay {*}$shift -min 0 -add_delay $shift_outputs
-# The shift groups leave no edge-free window longer than 2 ns, so scan_en changes within 1 ns of group 0's edge.
+# scan_en changes only in a tester period without shift edges, within 1 ns of the time of group 0's edge, as in
+# the shift mode's constraints; groups 1 to 4 sample it in the period after.
 set first [at_mean_arrival scan_clk_g0]
 set_input_delay {*}$first -max 1000 [get_ports scan_en]
 set_input_delay {*}$first -min 0 [get_ports scan_en]
+set later_groups [get_clocks {scan_clk_g1 scan_clk_g2 scan_clk_g3 scan_clk_g4}]
+set_multicycle_path -setup 2 -from [get_ports scan_en] -to $later_groups
+set_multicycle_path -hold 1 -from [get_ports scan_en] -to $later_groups
 for {set chain 0} {$chain < 36} {incr chain} {
     set group [expr {$chain < 32 ? $chain / 8 : 4}]
     set chain_clock [at_mean_arrival scan_clk_g$group]

@@ -13,6 +13,12 @@ export FLOW_SDC = $(SDC_FILE)
 # Cells
 # The AHB reset synchronizer asserts asynchronously, so the top keeps the flip-flop with set and reset.
 export FLOW_DONT_USE := $(filter-out DFFASRHQN*,$(FLOW_DONT_USE))
+# Layout may use the delay cells HB1xp67 to HB4xp67, which the platform bars with every fractional-drive cell. Hold
+# repair buys about twice the delay for the area with them that it buys with BUFx2: hold buffers were 12.25% of the
+# cell area without them (run R13).
+XP_CELLS_BUT_DELAY = *xp33_ASAP7* *xp25_ASAP7* *xp2_ASAP7* *xp5_ASAP7* *xp75_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* \
+    NOR2xp67_ASAP7* AOI31xp67_ASAP7* OAI31xp67_ASAP7*
+export LAYOUT_DONT_USE := $(filter-out *xp*_ASAP7*,$(FLOW_DONT_USE)) $(XP_CELLS_BUT_DELAY)
 
 # Macros
 # The SRAMs are the platform's; the hardened tile comes from the tile's own flow, one Liberty view a corner.
@@ -93,6 +99,10 @@ export CTS_ARGS = -max_skew 30 -max_slew 50 -distance_between_buffers 60 -buf_li
 # from 137 to 957 ps (run R8); balanced with the registers, the SRAMs' hold repairs with few buffers.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+# The vector banks' write clocks lead the registers by a designed skew, which the tree builder builds; the lead
+# stays well inside the 120 ps skew limit.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_sram_lead.tcl
+export TOP_SRAM_WRITE_LEAD = 25
 
 # Hold margin as in the tile, for the difference between the stage's own timing and sign-off's
 export HOLD_SLACK_MARGIN = 6

@@ -120,12 +120,6 @@ synth: $(SYNTH_NETLIST)
 
 # ==== Layout stages in the ORFS flow, run by laypnr
 
-# laypnr's tree builder builds the latency that the top's hook sets on the vector banks' write clock pins as skew
-# only when asked.
-ifneq ($(TOP_SRAM_WRITE_LEAD),)
-CTS_ARGS += -latency_as_skew
-endif
-
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(LEVEL)/config.mk \
     WORK_HOME=$(ORFS_HOME) FLOW_VARIANT=base OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
     DONT_USE_CELLS="$(LAYOUT_DONT_USE)" SCAN_CHAIN_PORTS="$(SCAN_CHAIN_PORTS)"
@@ -177,7 +171,7 @@ RC_SCRIPT = $(or $(LAYER_PARASITICS_FILE),$(PLATFORM_DIR)/setRC.tcl)
 CTS_SCRIPTS = $(PRE_CTS_TCL) $(POST_CTS_TCL) $(LAYER_PARASITICS_FILE) $(FLOW_SDC)
 
 $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
-	$(call refresh_stamp,$@,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CTS_SCRIPTS),$(call stage_settings,cts,$(LAYOUT_SETTINGS) TOP_SRAM_WRITE_LEAD))
+	$(call refresh_stamp,$@,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CTS_SCRIPTS),$(call stage_settings,cts,$(LAYOUT_SETTINGS)))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(call run_orfs,cts,do-cts)

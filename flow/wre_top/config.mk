@@ -99,13 +99,12 @@ export CTS_ARGS = -max_skew 30 -max_slew 50 -distance_between_buffers 60 -buf_li
 # from 137 to 957 ps (run R8); balanced with the registers, the SRAMs' hold repairs with few buffers.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
-# The vector banks' write clocks lead the registers by a designed skew, which the tree builder builds; the lead
-# stays well inside the 120 ps skew limit.
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_sram_lead.tcl
-export TOP_SRAM_WRITE_LEAD = 25
+# The SRAMs stay balanced with the registers. A 25 ps lead of the vector banks' write clocks, built by the tree
+# builder, left 1,439 hold misses after routing and 24.8% SLVT from the setup it cost (run R13d).
 
-# Hold margin as in the tile, for the difference between the stage's own timing and sign-off's
-export HOLD_SLACK_MARGIN = 6
+# Hold margin for the difference between the stage's own timing and sign-off's, which read the routed top's hold
+# 0.1 ps apart (runs R8 and R9)
+export HOLD_SLACK_MARGIN = 3
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_setup.tcl

@@ -19,7 +19,8 @@ set_propagated_clock [all_clocks]
 
 # Repair setup, hold and limits on extracted parasitics, routing each round, then mend the router's markers.
 set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
-repair_routed_timing -hold_margin $::env(HOLD_SLACK_MARGIN) -extract_args $extraction
+repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -extract_args $extraction
 set markers [finish_route]
 extract_parasitics {*}$extraction
 

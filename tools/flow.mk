@@ -11,6 +11,9 @@ include flow/$(LEVEL)/config.mk
 # Cells that layout may not use; a level may free some that synthesis may not use.
 LAYOUT_DONT_USE ?= $(FLOW_DONT_USE)
 
+# Setup slack that the routed repair aims for beyond 0
+ROUTED_SETUP_MARGIN ?= 0
+
 # Tools
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
@@ -149,7 +152,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
-PLACE_SETTINGS = LAYOUT_DONT_USE SCAN_CHAIN_PORTS SCAN_PORT_EDGE
+PLACE_SETTINGS = LAYOUT_DONT_USE SCAN_CHAIN_PORTS SCAN_PORT_EDGE SCAN_EARLY_CLOCK_ROOT
 PLACE_SCRIPTS = $(PRE_IO_PLACEMENT_TCL) $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(POST_DETAIL_PLACE_TCL)
 
 $(STAMPS)/place: $(RESULTS)/2_floorplan.odb FORCE
@@ -168,10 +171,10 @@ FASTROUTE_SCRIPT = $(or $(FASTROUTE_TCL),$(PLATFORM_DIR)/fastroute.tcl)
 RC_SCRIPT = $(or $(LAYER_PARASITICS_FILE),$(PLATFORM_DIR)/setRC.tcl)
 
 # The hook after the tree reads the flow SDC again, so it counts as an input.
-CTS_SCRIPTS = $(PRE_CTS_TCL) $(POST_CTS_TCL) $(LAYER_PARASITICS_FILE) $(FLOW_SDC)
+CTS_SCRIPTS = $(PRE_CTS_TCL) $(POST_CTS_TCL) $(CTS_MORE_SCRIPTS) $(LAYER_PARASITICS_FILE) $(FLOW_SDC)
 
 $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
-	$(call refresh_stamp,$@,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CTS_SCRIPTS),$(call stage_settings,cts,$(LAYOUT_SETTINGS)))
+	$(call refresh_stamp,$@,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CTS_SCRIPTS),$(call stage_settings,cts,$(LAYOUT_SETTINGS) TOP_SMALL_ROOT_PORTS TOP_SMALL_ROOT_BUFFER))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(call run_orfs,cts,do-cts)
@@ -206,13 +209,13 @@ route: $(RESULTS)/5_route.odb
 ECO_SCRIPTS = $(PROJECT_ROOT)/tools/eco.tcl $(RC_SCRIPT) $(FLOW_SDC)
 
 $(STAMPS)/eco: $(RESULTS)/5_route.odb FORCE
-	$(call refresh_stamp,$@,$(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS),$(call settings_of,HOLD_SLACK_MARGIN LAYOUT_DONT_USE MACRO_LIBS MACRO_LIBS_fast))
+	$(call refresh_stamp,$@,$(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS),$(call settings_of,HOLD_SLACK_MARGIN ROUTED_SETUP_MARGIN LAYOUT_DONT_USE MACRO_LIBS MACRO_LIBS_fast))
 
 $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco
 	@echo "eco of $(DESIGN_NAME) in $(RESULTS)"
 	@start=$$(date +%s); ODB_IN=$(RESULTS)/5_3_fillcell.odb ODB_OUT=$@ FLOW_SDC=$(FLOW_SDC) RC_TCL=$(RC_SCRIPT) \
 	LIBS_SLOW="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" LIBS_FAST="$(FAST_CELL_LIBS) $(MACRO_LIBS_fast)" \
-	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
+	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) \
 	$(LAYPNR) -exit -no_init -threads $(THREADS) $(PROJECT_ROOT)/tools/eco.tcl >$(LEVEL_DIR)/eco.log 2>&1 \
 	    || { tail -n 40 $(LEVEL_DIR)/eco.log; echo "eco failed, see $(LEVEL_DIR)/eco.log"; exit 1; }; \
 	echo "eco took $$(( $$(date +%s) - start )) s"

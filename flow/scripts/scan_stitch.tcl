@@ -40,6 +40,36 @@ proc serpentine {column band rising} {
     return $order
 }
 
+# Return the cell at the root of a flip-flop's clock: the mux or port that its clock comes from, through clock gates
+# and buffers.
+proc clock_root {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 50} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return [$net getName]
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set iterm [$driver findITerm CLK]
+        } elseif {[string match BUF* $master]} {
+            set iterm [$driver findITerm A]
+        } else {
+            return [$driver getName]
+        }
+    }
+    return ""
+}
+
 # Tell whether a flip-flop's output drives a port.
 proc drives_port {inst} {
     set net [[$inst findITerm QN] getNet]
@@ -69,6 +99,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set order [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] $band 1] \
         [serpentine [lrange $strip $half end] $band 0]]
     set order [lmap flop $order { lindex $flop 0 }]
+
+    # Take the flip-flops of the clock whose tree ends earliest to the end of the chain. In shift mode the AHB
+    # clock's shallow tree clocks its flip-flops about 280 ps before the core's, so a link from one of them into a
+    # core flip-flop needed that much hold padding (run R13b); links the other way are safe.
+    if {[info exists ::env(SCAN_EARLY_CLOCK_ROOT)]} {
+        set late {}
+        set early {}
+        foreach inst $order {
+            if {[clock_root $inst] eq $::env(SCAN_EARLY_CLOCK_ROOT)} {
+                lappend early $inst
+            } else {
+                lappend late $inst
+            }
+        }
+        set order [concat $late $early]
+    }
 
     # End the chain on a flip-flop whose output reaches no port.
     while {[drives_port [lindex $order end]]} {

@@ -98,13 +98,22 @@ export CTS_ARGS = -max_skew 30 -max_slew 50 -distance_between_buffers 60 -buf_li
 # tree, to clock them ahead of the registers, loaded trunk nets with long stubs and spread the registers' clock
 # from 137 to 957 ps (run R8); balanced with the registers, the SRAMs' hold repairs with few buffers.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_repair.tcl
+# The root buffers behind the core and shift clock ports are small, for the slew on the ports' long wires. A small
+# root on every clock (CTS -root_buf) also moved the tiles' shift clocks and doubled the hold misses at global
+# route (run R13f).
+export TOP_SMALL_ROOT_PORTS = clk scan_clk_g4
+export TOP_SMALL_ROOT_BUFFER = BUFx4_ASAP7_75t_SL
+CTS_MORE_SCRIPTS = $(FLOW_SCRIPTS)/cts_repair.tcl
 # The SRAMs stay balanced with the registers. A 25 ps lead of the vector banks' write clocks, built by the tree
 # builder, left 1,439 hold misses after routing and 24.8% SLVT from the setup it cost (run R13d).
 
 # Hold margin for the difference between the stage's own timing and sign-off's, which read the routed top's hold
 # 0.1 ps apart (runs R8 and R9)
 export HOLD_SLACK_MARGIN = 3
+# Setup margin of the routed repair: its extraction read the routed top's worst setup 13.2 ps better than sign-off's
+# (+3.2 against -10.0 ps, run R13e).
+export ROUTED_SETUP_MARGIN = 15
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_setup.tcl
@@ -121,6 +130,8 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl
 export SCAN_CHAIN_PORTS = $(foreach chain,32 33 34 35,scan_in[$(chain)] scan_out[$(chain)])
 export SCAN_PORT_EDGE = north
 export SCAN_EXCLUDE = *_sync.stage?0?* *_sync.stage??0??*
+# Each chain ends with the AHB clock's flip-flops, whose tree ends earliest.
+export SCAN_EARLY_CLOCK_ROOT = u_ahb_clock_mux.u_cell
 
 # Views
 VIEWS_SDC = $(PROJECT_ROOT)/constraints/wre_top_views.sdc

@@ -1,0 +1,17 @@
+# Top's root clock buffers and timing repair behind the tree
+
+# Make the first buffer behind each listed clock port small. The port's wire runs about 80 um past the north tile
+# row, whose channels hold no rows, and a large root buffer at its end left the port's driver 66.5 ps of slew at
+# SS against the 60 ps limit (run R13e); BUFx4 gives 57.4 ps. Only the root changes, so the tree stays balanced.
+foreach port $::env(TOP_SMALL_ROOT_PORTS) {
+    set net [[ord::get_db_block] findNet $port]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            replace_cell [$inst getName] $::env(TOP_SMALL_ROOT_BUFFER)
+            puts "Top root buffer: [$inst getName] behind $port is now $::env(TOP_SMALL_ROOT_BUFFER)"
+        }
+    }
+}
+
+source $::env(FLOW_SCRIPTS)/cts_repair.tcl

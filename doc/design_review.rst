@@ -99,7 +99,7 @@ covering test or run is in the repository yet.
      - The tile rows are as tall as the tile, with no separate pin band, so the stack is 363 um. The outline is
        derived from the content and set at RTL freeze.
      - utilization script on the placed top
-     - run: the routed top is at 64.6% against 60% (runs, R8), a listed miss
+     - run: the routed top is at 59.5% against 60%, with the outline sized from the measured content (runs, R13g)
    * - R11
      - With the SRAM clocks balanced to their drivers, each of the 6,736 SRAM inputs needed one or two hold buffers
        at FF (50 ps hold against about 40 ps of clock-to-output), 9% to 17% of the top's cell area against 7%.
@@ -108,7 +108,9 @@ covering test or run is in the repository yet.
        after the tree, they spread the top's registers from 137 to 957 ps (runs, R8), so they stay on the tree as
        sinks of their own, balanced with the registers.
      - hold-buffer area of the routed top (runs, R8); flat timing of the hierarchy
-     - run: hold buffers 7.73% of the top's cell area (a miss, R10), SRAM clocks 2 ps from the registers' mean (flat timing, SS)
+     - run: hold buffers 6.55% of the top's cell area, with delay cells for hold (runs, R13c and R13g); a 25 ps lead of
+       the write clocks built by the tree builder cost more than it saved (R13d); SRAM clocks 4.5 ps from the
+       registers' mean in flat timing at SS (R16)
    * - R12
      - At 4 mW for each SRAM alone, the top's drop came to about 1.8% on the 50 um bump array, over its 1.6% share,
        while the tile's 0.8% was four times a block's usual own drop.

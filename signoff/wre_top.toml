@@ -114,6 +114,13 @@ from = ["scan_in"]
 modes = ["func"]
 reason = "the scan inputs are read only in shift mode; in functional mode scan_en is 0 and no flip-flop takes them"
 
+[[crossing]]
+scheme = "static"
+from = ["u_ahb.error_second"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the top's chains end on their AHB-clock flip-flops; the scan outputs are read only in shift mode, and in functional mode they carry no data"
+
 # Activity for power and drop: the named run, inside the window that its FIGURE lines mark
 [power]
 workload = "$run"

@@ -44,7 +44,7 @@ export GDS_ALLOW_EMPTY = fake.*
 # Floorplan
 # The square core holds cells and macros at the target utilization; the bands are derived from it.
 export TARGET_UTILIZATION = 60
-# Standard cells and taps of the laid-out top, measured at global route (8,362 um2 in run R12a, 1.4 times the
+# Standard cells and taps of the laid-out top, measured at global route (8,362 um2 in run R13a, 1.4 times the
 # synthesized area); the outline holds them and the macros at the target utilization.
 export TOP_ROUTED_CELL_AREA = 8362
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/tools/top_floorplan.tcl

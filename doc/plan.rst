@@ -151,8 +151,8 @@ The fetch-to-use distance is therefore 4 cycles. Each of the three register stag
 - In ``c+1`` the SRAM alone takes 218 ps, 240 ps with the 10% derate of its typical-only view. With 21 ps of
   uncertainty, about 450 ps remain for a 16-to-1 select across half the die.
 - A flat 32-to-1 select would bring every bank's word to both sides of the die's middle. That is 2,048 bank bits
-  across the spine's cut, about 2,600 wires with the load and readback buses, against about 1,640 horizontal tracks
-  on M4 and M6 in the 45 um spine. The two halves send only partial results across, 4 x 64 bits each way, so
+  across the spine's cut, about 2,600 wires with the load and readback buses, against about 2,100 horizontal tracks
+  on M4 and M6 in the 58 um spine. The two halves send only partial results across, 4 x 64 bits each way, so
   with the load and readback buses the cut carries about 1,100 wires.
 - The tile boundary has its own budget of half a period on each side (see "Timing across the tile boundary"), so the
   word starts from a register in the spine below its tile.
@@ -259,12 +259,36 @@ and the descriptor registers. Every clock gate at both levels takes ``scan_en`` 
 shifts.
 
 The top's clock tree balances the tiles' clock pins, which carry each tile's own insertion delay, against the top's
-registers, because core clock skew must stay within 120 ps across the hierarchy. The SRAM clock pins are sinks of the
-same tree, balanced with the registers. The review had planned to hang them about 30 ps early, after the tree was
-built, so that the SRAM inputs would need fewer hold buffers (50 ps of hold against about 40 ps of a register's
-clock-to-output at FF). Hung on the nearest buffers of a built tree, their 25 fF pins and long stubs slowed the trunk
-and spread the top's registers over 800 ps (runs, R8). With the SRAMs balanced, hold repair came to 7.7% of the top's
-standard-cell area, over the 7% target, which the next layout has to win back.
+registers, because core clock skew must stay within 120 ps across the hierarchy, between any two registers of the
+engine. The SRAM clock pins are sinks of the same tree and are balanced with the registers. Hung on the nearest
+buffers of a built tree instead, their 25 fF pins and long stubs slowed the trunk and spread the top's registers over
+800 ps (run R8). A lead of 25 ps on the vector banks' write clocks, built by the tree builder, was tried in run R13d
+and taken out again. Routing exposed 1,439 hold misses with it, and the setup repair that it called for raised SLVT
+to 24.8% of the cells. Hold repair uses the delay cells HB1xp67 to HB4xp67 instead, which buy about twice the delay
+for the area that BUFx2 buys (run R13c). Hold buffers then come to 6.55% of the top's standard-cell area, under the
+7% target (run R13g).
+
+=======================================  ==================  ==================================================
+Clock path at SS                         Insertion (ps)      Source
+=======================================  ==================  ==================================================
+tile, ``clk`` pin to its registers       181.7 to 188.1      the tile's slow view, rising, at input slews of
+                                                             0 to 80 ps (run R5b)
+top, ``clk`` port to the tree's sinks    309.4 to 515.5      the top's tree stage (run R13g)
+top, ``clk`` port to the sinks, routed   290.2 to 542.2      the routed top, mean 496.2 ps at the registers
+                                                             (run R13g)
+=======================================  ==================  ==================================================
+
+The early end of the top's range is a tile's clock pin, which the tree reaches early by the tile's own insertion. A
+tile's registers are therefore clocked about 475 ps after the port, 290.2 ps to the pin of tile 3 and about 185 ps
+inside it. The late end is a vector bank's read clock. The tree stage reports 20.2 ps of skew among the sinks that it
+balances, and the top's registers within 91.7 ps of each other with the derates. The tile's tree stage reports 4.1 ps
+of skew. Flat timing of the top with its eight tiles measures the skew across the hierarchy against the 120 ps.
+
+The ``clk`` and ``scan_clk_g4`` ports each drive a small root buffer (BUFx4) ahead of their trees. Both pins sit
+above the channel between tiles 1 and 2, and each port's wire runs about 80 um past the north tile row, down a
+channel that holds no rows, before it reaches a buffer. A large root buffer there left the port's driver 66.5 ps of
+slew at SS against the 60 ps limit (run R13e). A small root on every clock also moved the tiles' shift clocks and
+doubled the hold misses at global route (run R13f), so only these two ports have one.
 
 Resets
 ~~~~~~
@@ -288,43 +312,91 @@ Floorplan
 
 Data flows west to east along a horizontal spine through the middle of the die, from the load port on the west edge
 to the waveform port on the east edge. The tiles sit in two rows with their ports facing the spine, and each tile's
-banks sit between the tile and the spine.
+banks sit between the tile and the spine, in a column as wide as the tile. The figures in this section are those of
+the released top (run R13g). Positions are measured from the core's south-west corner, and the die adds a margin of
+1.08 um (four rows) on each side.
 
-====================  ===========  =========================================================================
-Band, north to south  Height (um)  Contents
-====================  ===========  =========================================================================
-north tile row        75           tiles 0 to 3, ports facing south, 10 um channels between them
-north memory row      84           below each tile, its instruction bank and four vector banks side by side
-spine                 45           load unit at the west end, scheduler, crossbar, AHB unit and crossings,
-                                   readback unit at the east end
-south memory row      84           as the north row, mirrored
-south tile row        75           tiles 4 to 7, mirrored, ports facing north
-total                 363
-====================  ===========  =========================================================================
+Outline
+~~~~~~~
 
-The instruction bank (84.0 um) sets the memory row's height, and the tile sets the tile row's height.
+The core is square and holds the macros and the top's standard cells at 60% utilization. The cell area is the one that
+the layout ends with, not the synthesized one. Placement, repair and the clock tree grew the top's 5,798 um2 of
+synthesized cells (flip-flops counted at the size of their scan twins) 1.4 times by global route once the layout's
+buffering against crosstalk noise was turned off (run R13a), and 2.2 times with it on (run R12). An outline sized
+from the synthesized area missed its utilization (64.6% against 60% in run R8), so the core is now sized from the
+area measured at global route.
 
-The outline is derived from the content at 60% utilization:
+=====================  ==============================  ==========
+Content                Size                            Area (um2)
+=====================  ==============================  ==========
+tiles                  8 x 77.706 x 77.760 um          48,339
+instruction banks      8 x 33.25 x 84.0 um             22,344
+vector banks           32 x 8.36 x 33.6 um             8,989
+top cells and taps     measured at global route, R13a  8,362
+total                                                  88,034
+core at 60%                                            146,723
+=====================  ==============================  ==========
 
-=======================  ============================  ==========
-Content                  Size                          Area (um2)
-=======================  ============================  ==========
-tiles                    8 x 75 x 75 um                45,000
-instruction banks        8 x 33.25 x 84.0 um           22,344
-vector banks             32 x 8.36 x 33.6 um           8,989
-top cells                34,000 cells                  about 4,000
-total                                                  80,333
-outline at 60%                                         133,889
-=======================  ============================  ==========
+The square root of 146,723 um2 is 383.04 um. Rounded up to the row grid of 0.27 um, which the 0.054 um sites also
+divide, the core is 383.13 um a side. With the margins the die is 385.29 um a side, 148,448 um2, within the outline
+goal of 156,200 um2. Routed, the top holds 7,270.3 um2 of standard cells and 346.0 um2 of taps besides the macros,
+59.5% of its 146,789 um2 core (run R13g).
 
-The square outline is therefore about 366 um a side. The stack of 363 um fits with 3 um to spare, which goes to the
-spine. The tile row is 4 x 75 um plus three 10 um channels, 330 um, which leaves 18 um at each end. One column of the
-memory row holds 33.25 um of instruction bank and 4 x 8.36 um of vector banks, 66.7 um of the tile's 75 um, so 8.3 um
-of each column plus the 10 um channel are left for routing past the macros. The outline is set at RTL freeze from the
-first placed areas.
+Bands
+~~~~~
 
-The SRAM pins lie on the macros' west edges on M4, and the macros block M1 to M4. Each tile's 501 port wires
-cross its memory row vertically on M5 and M7 above the macros.
+====================  ================  ===========  ==================================================================
+Band, north to south  Position (um)     Height (um)  Contents
+====================  ================  ===========  ==================================================================
+north tile row        305.37 to 383.13  77.76        tiles 0 to 3, ports facing south
+strip                 304.59 to 305.37  0.78         no cells, beside the tiles' pins
+north memory row      220.59 to 304.59  84.00        in each column an instruction bank and two stacks of two vector
+                                                     banks
+spine                 162.54 to 220.59  58.05        load unit at the west end, scheduler, crossbar, AHB unit and
+                                                     crossings, readback unit at the east end
+south memory row      78.54 to 162.54   84.00        as the north row, mirrored
+strip                 77.76 to 78.54    0.78         as the north strip
+south tile row        0 to 77.76        77.76        tiles 4 to 7, mirrored, ports facing north
+====================  ================  ===========  ==================================================================
+
+The tile sets the height of a tile row, and the instruction bank that of a memory row. The memory rows stand against
+the spine. A strip of at least two rows separates each from its tile row, 0.78 um once the memory row is put on the
+row grid, and is kept free of cells. Each tile's 501 pins face that strip, and cells there left the router more wires
+than tracks at the tiles' edges (run R8). The spine takes the rest of the core, 383.13 - 2 x (77.76 + 0.78 + 84.00)
+= 58.05 um. Its cells are placed at a density of 0.45, because clusters of muxes beside the tiles' and the SRAMs'
+pins left the router more wires than tracks at 0.60 (run R8).
+
+Four columns of 77.706 um, one for each tile, stand across the tile and memory rows, with channels of 10 um between
+them. A column is as wide as its tile, since its memories with a 10 um gap need only 60.51 um. The channels are kept
+free of cells beside the memory and tile rows, for the wires to the instruction banks' pins that face them. A column
+holds its tile and, in the memory row:
+
+====================  ==========  =====================================================================
+Part, west to east    Width (um)  Placement
+====================  ==========  =====================================================================
+instruction bank      33.25       pins on its west edge, facing the channel or row end
+gap                   0.54        ten sites, so that both neighbours can be moved onto the tracks
+first stack           8.36        two vector banks, mirrored, pins facing east into the wide gap
+wide gap              27.16       the wires to the first stack's pins
+second stack          8.36        as the first, pins facing the next channel or the row end
+====================  ==========  =====================================================================
+
+Each stack stands against the spine and grows away from it, its two banks two rows apart, so it takes 67.7 um of the
+84 um memory row. Four vector banks side by side left gaps of 1.5 um in which the router could not reach the pins
+(2,794 markers, run R8b). In stacks of two, with the strips kept free, the top routes without a marker (run R8d).
+
+Centred, the columns would leave about 21.1 um at each end of the rows. They are shifted instead so that they keep,
+modulo 10.8 um, the phase that routed clean in run R8. The 10.8 um is the common period of the sites, the routing
+tracks and the 5.4 um straps. At other phases the router left spacing markers on M4 at the vector banks' pins, in the
+columns whose pin edges fell near a strap pair (run R13a). The west row end is therefore 18.954 um wide and the east
+one 23.352 um, and column ``c`` starts at 18.954 + 87.706 ``c`` um.
+
+Pins
+~~~~
+
+The SRAM pins lie on M4 along one edge of each macro, the west edge of an instruction bank and the east edge of a
+mirrored vector bank, and the macros block M1 to M4. Each tile's 501 port wires cross its memory row vertically on
+M5 and M7 above the macros.
 
 ==========  ======  ========================================================================
 Edge        Pins    Ports
@@ -336,24 +408,23 @@ north       178     AHB-Lite, ``clk``, ``rst_n``, ``hclk``, ``hresetn``, scan cl
 south       0
 ==========  ======  ========================================================================
 
-The north pins share 66 um of edge (three channels and two row ends), about 0.37 um apart, and reach the spine down
-the channels.
+The north pins share about 64 um of edge (the three channels and the two row ends, less 1 um beside each tile),
+about 0.36 um apart, and reach the spine down the channels.
 
-Signals route on M1 to M7 in the top and M1 to M6 in the tile. M8 and M9 carry only power. They are fed from a bump
-array of 50 um pitch over the whole outline with VDD and VSS alternating, which gives about 7 x 7 bumps. The tile's
-grid has M1 and M2 rails and M5 and M6 straps, and its supply pins are its M6 straps. The top's grid adds M7, M8 and M9
-straps and macro grids over the SRAMs. The width of the M8 and M9 straps comes from an early IR run at the estimated
-power with the bumps as sources, before the outline is frozen.
+Signals route on M1 to M7 in the top and M1 to M6 in the tile. M8 and M9 carry only power (see "Power grid and IR
+drop").
 
 Tile floorplan
 ~~~~~~~~~~~~~~
 
-The tile is near-square at 62% utilization, about 75 um a side (5,625 um2 of core, 3,490 um2 of cells for 30,000
-cells). Every port is on the south edge, which faces the spine in the north row and, mirrored, in the south row. The
-501 pins take 75 um at about 0.15 um apart, about every third M5 track.
+The tile's core is sized from the cell area of its scan netlist at 62% utilization, with 12% added for the buffers,
+resizing and clock tree of the layout (run R5). That gives a core of 75.546 x 75.600 um (5,711 um2) and an outline
+of 77.706 x 77.760 um. Routed, the tile holds 3,528.6 um2 of standard cells and 28.7 um2 of taps, 62.3% of the core
+(run R5b). Every port is on the south edge, which faces the spine in the north row and, mirrored, in the south row.
+The 501 pins take the 77.7 um edge at about 0.15 um apart, about every third M5 track.
 
 The window and the lanes are bit-sliced. Bit ``b`` of every entry, every read port and every lane lies in slice
-``b``, and the 32 slices run east to west across the tile, each about 2.3 um (eight to nine rows) tall. The lanes'
+``b``, and the 32 slices run east to west across the tile, each about 2.4 um (eight to nine rows) tall. The lanes'
 decode, select and result registers sit along the port edge. Only selects, truth tables, fetched bits and results run
 north and south across the slices. At four lanes with one-hot selects that is about 950 signals: 512 read selects,
 192 write selects, 64 truth-table bits, 64 fetched bits and 128 result bits. The window's read crossbar is therefore
@@ -413,6 +484,37 @@ top    1.8%       from the bumps to the tiles' pins, the top's cells and the SRA
 sum    2.4%       3% / 1.25
 =====  =========  ==================================================================================
 
+At 0.70 V, the supply of the top's drop analysis, the shares are 4.2 mV for the tile and 12.6 mV for the top. The tile's
+grid is M1 and M2 rails along the rows with M5 and M6 straps at 5.4 um pitch, and its M6 straps are its supply pins. Its
+own sign-off measured 0.043% (run R5b), well within its share.
+
+The top repeats the tile's M5 and M6 pattern, so that the tiles' M6 pins and the top's straps form one grid, and it
+carries the current of every tile and SRAM from the bumps. The early estimate counts 4 mW for each SRAM, 20 mW for
+each tile and 0.2 toggles a cycle for the top's cells, 362.9 mW in all (run R7). At 0.70 V that is about 520 mA, or
+about 21 mA for each of the 25 VDD bumps of the 7 x 7 array that fits the 385.29 um die at 50 um pitch. The grid
+widens layer by layer towards the bumps:
+
+======  =========================================  ==============================================================
+Layer   Straps                                     Reason
+======  =========================================  ==============================================================
+M1, M2  rails of 0.018 um along the rows           the cells' own supply, as in the tile
+M5      0.12 um at 5.4 um pitch, and at 1.08 um    a vector bank draws its 4 mW through an outline 8.36 um wide,
+        over the SRAMs                             which the 5.4 um pitch crosses only once or twice
+M6      0.288 um at 5.4 um pitch                   the tile's pattern, which holds its supply pins
+M7      0.544 um at 5.4 um pitch                   joins the tiles' M6 straps and spreads the current of the wide
+                                                   straps above
+M8      VDD and VSS pairs of 2.0 um, 1.0 um        the widest strap that the layer allows
+        apart, every 10 um, one on each bump row
+M9      VDD and VSS pairs of 4.0 um, 1.0 um        with the M8 pairs, each 16 um pad lies over a crossing of its
+        apart, every 10 um, one on each bump       own net's straps
+        column
+======  =========================================  ==============================================================
+
+Since M8 and M9 carry nothing but power, their pairs can take 5 um and 9 um of every 10 um. The widths were set by the
+early IR run on the placed top with a stand-in tile, at the estimated power with the bumps as sources. It gave 1.26%
+on VDD and 1.33% on VSS against the top's 1.8% (run R7). The vector banks were the bottleneck there, and M5 straps of
+their own halved the drop below M7. The whole sign-off of the routed top of run R8 measured 1.50% (run R9).
+
 The split is checked separately for the sustained workload (activity from test=workload) and for shift (activity from
 the shift simulation). Each SRAM counts 4 mW, 160 mW for the 40 SRAMs. The SRAM views also charge a placeholder
 1.345 pJ on each clock edge, which would be added to the 4 mW. Power and IR runs therefore use run-time copies of the
@@ -422,43 +524,64 @@ Scan
 ----
 
 Each tile has four chains and the top four, so there are 36. Tile ``t`` drives chains ``4t`` to ``4t+3``, so group
-``g`` holds chains ``8g`` to ``8g+7``, and chains 32 to 35 are the top's and form group 4. No chain leaves its shift
-group, and no chain ends on a synchronizer's first stage. Synchronizer first stages and reset synchronizers are not
-scanned.
+``g`` holds chains ``8g`` to ``8g+7``, and chains 32 to 35 are the top's and form group 4. Group ``g`` shifts on
+``scan_clk_g<g>``, whose edge comes ``2g`` ns into the 10 ns tester period, so the five groups shift 2 ns apart. No
+chain leaves its shift group, and no chain ends on a synchronizer's first stage. Synchronizer first stages and reset
+synchronizers are not scanned, which leaves 11 of the top's 7,400 registers off the chains.
 
 No shift edge may clock more than a quarter of the scan flip-flops. Each group shifts on its own edge, so a group's
-share is its flip-flops over the total:
+share is its flip-flops over the total. The counts below are the scan flip-flops and chains of the routed tile (run
+R5b) and top (run R13g).
 
-=======================  =====================  ==========================  ==========================
-Group                    Scan flip-flops        Share, top at 4,500         Share, top at 6,000
-=======================  =====================  ==========================  ==========================
-0 to 3 (a tile pair)     2 x 2,500 = 5,000      20.4%                       19.2%
-4 (top)                  4,500 to 6,000         18.4%                       23.1%
-total                    24,500 to 26,000
-=======================  =====================  ==========================  ==========================
+====================  ===============  ======================================  =======
+Group                 Scan flip-flops  Chain lengths                           Share
+====================  ===============  ======================================  =======
+0 to 3, a tile pair   2 x 2,835        709, 709, 709 and 708 in each tile      18.9%
+                      = 5,670
+4, the top            7,389            1,848, 1,848, 1,848 and 1,845           24.6%
+total                 30,069
+====================  ===============  ======================================  =======
 
 A tile pair can never exceed a quarter, since it holds a quarter of the tiles' flip-flops. Only the top's group is
-bounded: with F flip-flops a tile, the top may hold at most 8F / 3, which is 6,667 at 2,500 a tile. The tile chains
-are about 625 flip-flops long and the top's 1,125 to 1,500, so one load of the longest chain takes 15 us at 100 MHz.
+bounded. With F flip-flops a tile, the top may hold at most 8F / 3, which is 7,560 at 2,835 a tile, 171 more than it
+has. One load of the longest chain takes 18.5 us at 100 MHz.
 
-Size estimates
---------------
+The chains are stitched by location during placement. In each of the top's chains, the flip-flops on the AHB clock
+come after those on the core clock (runs R13f and R13g). In shift mode the AHB side's shallow tree clocks its
+flip-flops about 280 ps before the core's, so a link from one of them into a core flip-flop needed that much hold
+padding (run R13b), while links the other way are safe. In the routed top all 203 scan flip-flops on the AHB clock
+are the last 203 of chain 33.
 
-======================  =================  ========================  ==========================  =================
-Item                    Tile (4 lanes)     Top                       Whole block                 Source
-======================  =================  ========================  ==========================  =================
-cells                   30,000             34,000                    274,000                     specification
-scan flip-flops         about 2,500        about 4,500 to 6,000      about 24,500 to 26,000      derived above
-area                    5,625 um2 core     about 134,000 um2 core                                derived above
-first synthesis         19,800 cells,      35,276 cells,             193,676 cells,              runs R1, R6
-                        2,835 flip-flops   about 7,400 flip-flops    about 30,080 flip-flops
-======================  =================  ========================  ==========================  =================
+``scan_en`` may change only in a quiet tester period, one with no scan clock edge, within 1 ns of its start. It then
+has at least 9 ns to reach every scan enable and clock-gate test enable of group 0, and ``2g`` ns more for group
+``g``. The shift-mode constraints time it that way, to groups 1 to 4 as a path of two periods. The Katoomba-WRE
+interface gives the protocol in its section "Scan test", and the Katoomba-WRE integration notes give the tester's
+sequence in their section "Test protocol".
 
-The "first synthesis" row comes from the synthesis records in the runs. ``LANES`` was set from 4 and 2 to come
-nearest 30,000 cells a tile, and 4 is nearest. The tile's flip-flops came out above the estimate and the top's
-above its range, so the top's share of scan flip-flops, about 24.6%, is close to the quarter that bounds it. If the tile is still off with ``LANES`` set, the planned
-size is corrected, never padded. Each level fits the sign-off command's capacity of about 110,000 synthesized cells,
-and the specification's cell ceilings are twice each estimate.
+Size
+----
+
+The table sets the specification's estimates against the measured counts of both levels. Cells are standard cells
+without taps, fill and decaps, and registers include the 11 of the top that are not scanned.
+
+=====================  ===========================  ==========================  =====================
+Item                   Tile (4 lanes)               Top                         Whole block
+=====================  ===========================  ==========================  =====================
+estimate               30,000 cells                 34,000 cells                274,000 cells
+synthesized            about 19,800 cells (run R1)  37,151 cells, of which 48
+                                                    are tiles and SRAMs
+registers              2,835                        7,400                       30,080
+routed cells           23,564 (run R5b)             55,773 (run R13g)           244,285
+routed cell area       3,528.6 um2                  7,270.3 um2                 35,499 um2
+taps                   983                          11,864
+core                   75.546 x 75.600 um           383.13 x 383.13 um
+utilization            62.3%                        59.5%
+=====================  ===========================  ==========================  =====================
+
+``LANES`` was set from 4 and 2 to come nearest 30,000 cells a tile, and 4 is nearest. The tile came out about a
+third under the estimate, because the window's sixteen read ports are AND-OR trees over one-hot selects (run R1), and
+the planned size is corrected, never padded. Each level fits the sign-off command's capacity of about 110,000
+synthesized cells, and the specification's cell ceilings are twice each estimate.
 
 Power intent
 ------------

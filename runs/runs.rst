@@ -152,6 +152,69 @@ router's violation count, area the standard-cell area.
      - 0
      - 0
      - 3,529
+   * - R13a
+     - top
+     - noise cures off, outline from R8's content, global route
+     - +6.2
+     - 0
+     -
+     - 1,550 (adjusted capacity)
+     - 3,527
+     - 8,362
+   * - R13b
+     - top
+     - outline from R13a's content, columns at R8's phase, routed
+     - +1.4
+     - 0
+     - +9.2
+     -
+     - 0
+     - 7,908
+   * - R13c
+     - top
+     - delay cells for hold repair, routed
+     - +0.6
+     - 0
+     - +8.0
+     -
+     - 0
+     - 7,782
+   * - R13d
+     - top
+     - vector banks' write clocks 25 ps ahead, routed
+     - +10.3
+     - 0
+     - +6.9
+     -
+     - 0
+     - 7,808
+   * - R13e
+     - top
+     - tile views derated, hold margin 3 ps, routed; sign-off slack check
+     - -10.0
+     -
+     - +8.3
+     -
+     - 0
+     - 7,424
+   * - R13f
+     - top
+     - small root on every clock, AHB flip-flops last in each chain, routed
+     - +0.6
+     - 0
+     - +8.4
+     -
+     - 0
+     - 7,508
+   * - R13g
+     - top
+     - small roots behind clk and scan_clk_g4, routed repair aims 15 ps
+     - +15.8
+     - 0
+     - +9.0
+     -
+     - 0
+     - 7,270
 
 R1 Tile size and LANES
 ----------------------
@@ -372,3 +435,247 @@ to the top's ports. The reports of R8 to R10 call for no RTL change: the remaini
 threshold voltage, buffer chains). Coverage in the whole runs of R9 is 99.5% of lines and 99.1% of branches, with
 no exclusion, against 90%. From here an RTL change needs a reason from a report, a review finding or a failing
 test, and CI runs coverage and mutants at both levels.
+
+R12 Where the top's cells come from
+-----------------------------------
+
+The routed top of R8 held 12,992 um2 of standard cells and taps against 5,725 um2 of synthesized logic. Each cell
+was sorted by the name that its step gives it, on the final DEF and netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Origin
+     - Cells
+     - Area (um2)
+   * - Synthesized logic (resized in place)
+     - 35,216
+     - 5,724.7
+   * - Setup repair (``rebuffer``)
+     - 36,670
+     - 3,072.7
+   * - Slew, load and length repair (``load_slew``, ``max_length``, ``wire``)
+     - 28,103
+     - 2,598.5
+   * - Hold buffers
+     - 12,005
+     - 978.3
+   * - Taps
+     - 11,700
+     - 341.2
+   * - Clock tree
+     - 1,173
+     - 238.7
+   * - Port buffers
+     - 571
+     - 38.2
+
+Most of the repair buffers came from one step. The repair after global routing inserted 27,131 buffers on 18,653
+nets, and its log names the reason: 14,367 nets that run into or over the hardened blocks. These are
+the router's own cures of nets that switching neighbours may throw. No limit of the specification or of sign-off asks
+for them. Placement's repair had inserted 756. Setup slack at global route fell from about 0 to -511.7 ps before
+repair and ended at -93.1 ps, which routing carried into R8's -114.8 ps.
+
+Traced back through buffers to their first driver, the repair buffers hang on SRAM read data (about 21,700), the
+load beat's write data to the 40 SRAMs (``u_load.write_data``, 11,034), the instruction words to the tiles
+(``u_sched`` ``word``, 7,072), the crossbar stages (4,139), ``scan_en`` (1,250) and the BIST enables (537).
+
+R13 Top layouts of the closure work
+-----------------------------------
+
+Each run below is a whole layout from synthesis, with the changes of the row before it. R13a turned the router's
+noise cures off at the floorplan (a setting that the database keeps) and sized the outline from R8's measured
+content instead of a growth factor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Hold buffers
+     - SLVT
+     - Utilization
+   * - R8
+     - (before)
+     - -114.8
+     - +6.3
+     - 7.73%
+     - 33.7%
+     - 64.6%
+   * - R13a
+     - noise cures off, outline from 12,992 um2 of routed cells (die 395.3 um)
+     - +6.2 at global route
+     -
+     -
+     - 14%
+     - 57.0% at global route
+   * - R13b
+     - outline from R13a's 8,362 um2 (die 385.3 um), columns at R8's pin phase
+     - +1.4
+     - +9.2
+     - 12.25%
+     - 16.2%
+     - 59.9%
+   * - R13c
+     - hold repair may use the delay cells HB1xp67 to HB4xp67
+     - +0.6
+     - +8.0
+     - 8.87%
+     - 16.8%
+     - 59.8%
+   * - R13d
+     - vector banks' write clocks 25 ps ahead of the tree
+     - +10.3
+     - +6.9
+     - 8.93%
+     - 24.8%
+     - 59.8%
+   * - R13e
+     - R13c with the tile's views derated, hold margin 3 ps, ``scan_en`` by the test protocol
+     - -2.1 (sign-off -10.0)
+     - +8.5 (sign-off +8.3)
+     - 7.06%
+     - 17.8%
+     - 59.6%
+   * - R13f
+     - R13e with a BUFx4 root on every clock, AHB-clock flip-flops last in each chain
+     - +0.6
+     - +8.4
+     - 9.28%
+     - 15.5%
+     - 59.6%
+   * - R13g
+     - R13e with BUFx4 roots behind ``clk`` and ``scan_clk_g4`` only, the chain order of R13f, routed repair aiming
+       15 ps past zero
+     - +15.8
+     - +9.0
+     - 6.55%
+     - 16.6%
+     - 59.5%
+
+Figures are the flow's own final timing and ``measure_cells`` on each final DEF.
+
+R13a. The repair after global routing inserted 112 buffers on 87 nets instead of 27,131, and setup at global route
+was +6.2 ps. The standard cells came to 8,362 um2. Detailed routing then left 3,527 spacing markers on M4 at the pins
+of the vector banks in columns 0 and 1, and none in columns 2 and 3. The outline had moved every column by 7.2 um
+against the 5.4 um straps and the tracks, and the pin edges of those two columns now fell near a strap pair. The die,
+395.3 um a side, was also 46 um2 over the 156,200 um2 goal after rounding to the row grid.
+
+R13b. The outline now comes from R13a's content (8,362 um2 of cells and taps, 79,672 um2 of macros, at 60%), and the
+macro placement keeps the columns at R8's phase within 10.8 um, the common period of sites, tracks and straps. The
+top routed with no marker. Utilization and SLVT met their targets. Hold buffers did not: 11,725 of them took 969 um2
+of 7,908 um2.
+
+The hold buffers of R13b by the pin that each chain ends on: about 4,400 cells before the AO21 muxes that select
+the vector banks' write data, 1,034 at SRAM inputs directly, 2,206 on scan links (``SI``) and 1,462 at flip-flop data
+pins. By first driver, the tiles' result outputs drive 3,494, logic gates 2,994 and the input ports 1,032. Of the
+scan links, 226 buffers sit on links from an ``hclk`` flip-flop to a ``clk`` one, whose trees differ by about 280 ps
+in shift mode.
+
+R13c. The platform bars every fractional-drive cell, the delay cells HB1xp67 to HB4xp67 among them. Layout now has a
+list of its own that frees those four, and hold repair chose them for all but 215 of its cells. HB4xp67 gives about
+twice the delay of BUFx2 for its area. Hold buffer area fell from 969 to 690.5 um2, still 8.87% against 7%.
+
+R13d. The review's plan of clocking the SRAMs slightly ahead of their drivers was built by the tree builder's own
+means: a latency of -25 ps on the vector banks' write clock pins, which the builder turns into skew. Hold repair at
+the tree and at global route inserted 5,256 buffers instead of 8,567. After detailed routing, though, extraction found
+1,439 hold misses (-38.8 ps), and the routed repair inserted 5,415 more. Setup repair paid for the lead with SLVT
+cells. The change was taken out.
+
+R13e. The tile's views now carry the derates on their checks (R14), the hold margin is 3 ps, since the flow and
+sign-off had read R8's hold 0.1 ps apart, and the flow constraints time ``scan_en`` by the test protocol (R15). A run
+of sign-off's ``slack`` check on this layout read setup at -10.0 ps at SS, 13.2 ps worse than the routed repair's own
+extraction (+3.2 ps). The paths run from ``ld_data`` into ``u_load.beat_data``, whose clock gate's branch clocks them
+78 ps before the mean arrival that the port budget counts from. One clock pin of each mode was over the 60 ps slew
+limit at SS: the input of the root buffer behind ``clk`` (66.5 ps) and behind ``scan_clk_g4`` (67.5 ps). The
+ports' wires run about 80 um down the channel between two north tiles, which has no rows, and a BUFx24 root loads
+their end. With BUFx4 there the slew reads 57.4 ps.
+
+R13f. A BUFx4 root on every clock (``-root_buf``) also rebuilt the roots of the tiles' shift clocks, and hold misses
+at global route rose from 276 to 688 endpoints, most on the tiles' scan inputs. The scan order of this run takes each
+chain's AHB-clock flip-flops to its end, so that no link runs from the early AHB tree into a core flip-flop.
+
+R13g. Only the roots behind ``clk`` and ``scan_clk_g4`` are resized, after the tree is built, and the routed repair
+aims 15 ps past zero to cover the difference to sign-off seen in R13e. Every target of ``measure_cells`` passes. One
+clock-network pin is still over the slew limit at SS, by 0.3 ps: the AHB clock mux's input at the end of the
+``hclk`` port's wire (60.3 ps), which has no buffer to resize. This layout is the one signed off in R16.
+
+R14 The tile's views against flat timing
+----------------------------------------
+
+R10 had found the top's timing on the tile's views and flat timing apart: -53.9 ps flat against -34.6 ps on the
+views into the tiles at SS, and +86.0 ps against -311.3 ps on ``scan_en`` in shift mode. Path by path, the cause was
+the views' checks. The top's ``set_timing_derate`` scales a model's delay arcs, its clock-to-output, but not its setup
+and hold checks. A setup arc of the model stands for the tile's internal data delay and setup less its internal clock
+latency, which flat timing derates by 1.05 and 0.95, so the views were about 5% of the two optimistic. The views'
+constraints now carry the same derates, and the model writer applies them to the checks alone: all 606 setup and 606
+hold groups of the slow model changed, and none of its 676 clock-to-output groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst path of the class
+     - Flat
+     - Views before
+     - Views after
+   * - out of the tiles, setup at SS (``u_tile2/res_data[69]``)
+     - -112.8
+     - -114.8
+     - -114.8
+   * - into the tiles, setup at SS (``u_tile1/opd_word[27]``)
+     - -53.9
+     - -34.6
+     - -55.3
+   * - into the tiles, hold at FF (``u_tile0/ins_word[196]``)
+     - +14.6
+     - +22.1
+     - +14.1
+   * - out of the tiles, hold at FF (``u_tile4/res_data[24]``)
+     - +35.5
+     - +34.0
+     - +34.0
+
+Figures in ps on R8's routed top. Over the 50 worst pins of each class the views now read within -11.4 to +2.0 ps of
+flat timing in OpenROAD's sta. The -7 ps or so left on setup into the tiles is the two timers' reading of one cell,
+not the model: the flow's own flat timing agrees with the new views to 1.4 ps.
+
+The rest of the ``scan_en`` gap is no fault of the views. In shift mode the scan ports of groups 0 to 3 are budgeted
+from ``at_mean_arrival`` of clocks that reach only the tiles. On the views the helper finds no register and counts
+from the port's edge, while flat timing counts from a register inside a tile, 373 ps later at SS. The same offset
+makes the tiles' scan inputs read about 280 ps tighter on hold through the views than flat, and hold repair pads
+them. That is the subject of the ``sdc`` tool row.
+
+R15 Scan enable by a test protocol
+----------------------------------
+
+``scan_en`` reaches about 30,000 pins, and with the groups' edges 2 ns apart it had less than 2 ns to reach group 1
+(-311.3 ps in flat timing, R10). It now changes only in a quiet tester period, in which no shift clock pulses, within
+1 ns of the time of group 0's edge. Groups 1 to 4 sample it in the next period, which the shift-mode constraints
+time as a two-period path from the port with its hold one period back; group 0's default check already falls in the
+next period. The tile's budget for ``scan_en`` went from 550 ps to half the period, like its other inputs. The
+netlist simulation runs the tester's shift, quiet and capture periods and asserts that ``scan_en`` changes only in a
+quiet period; with the quiet periods taken out of the tester, it fails with 10 violations at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat timing, shift mode, SS
+     - Before
+     - After
+   * - ``scan_en`` to group 1
+     - -311.3
+     - +9,688.7
+   * - worst setup of the mode
+     - -311.3
+     - +142.0
+   * - worst hold of the mode
+     - +14.8
+     - +14.8
+
+Figures in ps on R8's routed top. The chain flush with a capture on the final netlists passed through all 36
+chains, and the capture changed about half of each chain's known bits. Sign-off's ``sdc`` check still fails in shift
+mode on ``scan_en`` and the scan ports of group 0 (chains 0 to 7): it counts them from an arrival 518.8 ps after
+group 0's edge, where its own ``at_mean_arrival`` helper gave the constraints 0 ps. Groups 1 to 3 pass, and group 4's
+mean arrival is 517.0 ps. The ``wre_top:sdc`` row keeps these values.

@@ -308,8 +308,9 @@ report-clock: $(FINAL_FILES)
 	        >$(REPORTS)/clock_$${mode}_$$corner.txt 2>&1 || { tail -n 20 $(REPORTS)/clock_$${mode}_$$corner.txt; exit 1; }; \
 	    grep -E "^(clock|hold)" $(REPORTS)/clock_$${mode}_$$corner.txt | sed "s/^/$$mode: /"; \
 	done; done
-	@! grep -l "clock slew at typical: .*, [1-9][0-9]* of" $(REPORTS)/clock_*_typical.txt \
-	    || { echo "report-clock: FAIL, clock pins over $(CLOCK_SLEW_LIMIT) ps at the typical corner"; exit 1; }
+	@! grep -l "clock slew at [a-z]*: .*, [1-9][0-9]* of" $(addprefix $(REPORTS)/clock_,$(foreach mode,$(MODES), \
+	    $(foreach corner,$(CLOCK_CORNERS),$(mode)_$(corner).txt))) \
+	    || { echo "report-clock: FAIL, clock pins over $(CLOCK_SLEW_LIMIT) ps in the reports above"; exit 1; }
 
 # ==== Views for the level above
 

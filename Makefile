@@ -6,7 +6,7 @@ LEVEL_MAKE = $(MAKE) --no-print-directory -f tools/flow.mk BUILD_DIR=$(BUILD_DIR
 STAGES = synth floorplan place cts grt route eco final views power-sources report-place report-cts report-grt report-final report-clock \
     picture picture-routed def check-floorplan check-final
 
-.PHONY: help tile top check-top signoff measure-top macro-views lane-counts test-check-floorplan test-measure measure-tile ci signoff-function handoff \
+.PHONY: help tile top check-tile check-top signoff measure-top macro-views lane-counts test-check-floorplan test-measure measure-tile ci signoff-function handoff \
     $(addsuffix -tile,$(STAGES)) $(addsuffix -top,$(STAGES))
 
 help:
@@ -27,6 +27,7 @@ help:
 	@echo "                             (VIEWS_STAGE=place or cts writes early views from that database)"
 	@echo "  make report-STAGE-tile     timing of place, cts, grt or final in each mode at both corners: reports/"
 	@echo "  make report-clock-tile     insertion delay, skew, clock slew and hold-buffer area of the final tile"
+	@echo "  make check-tile            the routed tile's clock slew at every corner and mode (fails on a pin over 60 ps)"
 	@echo "  make picture-routed-tile   picture of the routed tile: reports/routed.png"
 	@echo "  make check-final-tile      routed tile against the floorplan targets"
 	@echo "  make tile                  all of the above"
@@ -62,7 +63,11 @@ $(addsuffix -tile,$(STAGES)): %-tile:
 	$(LEVEL_MAKE) LEVEL=wre_tile $*
 
 tile: place-tile report-place-tile picture-tile check-floorplan-tile final-tile views-tile report-final-tile \
-    report-clock-tile picture-routed-tile check-final-tile
+    picture-routed-tile check-final-tile
+
+# The routed tile's clock slew at every corner and mode, and its hold buffers
+check-tile: tile
+	$(LEVEL_MAKE) LEVEL=wre_tile report-clock
 
 lane-counts:
 	$(LEVEL_MAKE) LEVEL=wre_tile LANES=2 synth

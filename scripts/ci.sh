@@ -53,6 +53,7 @@ function_top=$!
 # Layout of the tile through detailed routing, its views and its checks
 step flow-tile make tile
 step measure-tile make measure-tile
+step check-tile make report-clock-tile
 
 # The tile's remaining checks run beside the top's layout. They only read the tile's results, and no make call
 # among them refreshes a level's stamps, which the top's layout does for the tile's views.
@@ -87,7 +88,7 @@ step layout-top signoff run signoff/wre_top.toml -j 8 --only "$LAYOUT_GROUPS" --
 wait "$function_tile" "$function_top" "$tile_checks" "$layout_tile" "$top_checks" "$top_simulations"
 
 # Tally; a step that left no result failed
-for name in function-tile function-top flow-tile check-scripts measure-tile early-tile equivalence-tile layout-tile \
+for name in function-tile function-top flow-tile check-scripts measure-tile check-tile early-tile equivalence-tile layout-tile \
     flow-top check-top measure-top early-top layout-top netlist-simulations equivalence_top; do
     [ -f "$out/$name.result" ] || echo failed >"$out/$name.result"
 done

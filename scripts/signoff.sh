@@ -21,6 +21,7 @@ step() {
 
 # Layout of both levels
 step tile make tile BUILD_DIR="$BUILD_DIR"
+step check-tile make check-tile BUILD_DIR="$BUILD_DIR"
 step top make top BUILD_DIR="$BUILD_DIR"
 step check-top make check-top BUILD_DIR="$BUILD_DIR"
 

@@ -75,10 +75,23 @@ without GDS, and their timing is an estimate.
 
 The views step writes the abstract and then one Liberty model for each corner (slow, typical and fast), each in a
 session of its own with only that corner's libraries loaded. The models are written from the final database and its
-SPEF, against constraints that hold only the clocks and their groups. They carry no driving cell, load, uncertainty
-or derate, because a driving cell would be counted into every arc and the derates would be applied a second time at
-your level. Source latency is set to 0, and the internal clock latency of the level is in the arcs. Apply your own
-drivers, loads, uncertainty and on-chip variation when you read the models.
+SPEF, against constraints that hold the clocks, their groups and the 5% on-chip variation derates. The model writer
+applies the derates to the models' setup, hold and pulse-width checks only. Their clock-to-output arcs and insertion
+delay stay nominal, so apply your own derates to them as to any cell, together with your drivers, loads and
+uncertainty. The models carry no driving cell, which would be counted into every arc. Source latency is set to 0, and
+the internal clock latency of the level is in the arcs.
+
+``make handoff`` collects every view of both levels in ``build/handoff/`` with a manifest that gives each file's
+level, corner, mode, source commit and SHA-256 checksum. The platform has one set of RC rules, so the one SPEF of each
+level serves the slow, typical and fast corners.
+
+The tile's models were checked against flat timing of the top with the tile's netlist and SPEF, on the 50 worst pins
+of each class (runs, R14). Paths out of the tile read 0.5 to 1.7 ps pessimistic on the models, setup and hold into
+the tile within -11.4 to +2.0 ps, of which up to 7 ps is the two timers' reading of one cell. One difference is not
+the models': for a clock that reaches only the tiles, such as the shift clocks of groups 0 to 3, the constraints'
+``at_mean_arrival`` helper counts the port budgets from the clock's edge at the port on the models and from the
+tiles' registers in flat timing, 373 ps later at SS. Scan ports of those groups therefore read about 280 ps tighter
+on hold through the models than flat, and hold repair at the top pads them.
 
 The SDC in ``final/`` is the constraint set that the layout ended with, which times functional and shift paths
 together for repair. Time the engine by mode with the two mode files of the repository.
@@ -271,8 +284,9 @@ Clock tree and skew
 The top's tree starts at the ``clk`` pin. It balances the clock pins of the eight tiles, each counted with the
 tile's insertion delay from its views, against the top's registers. The SRAM clock pins are sinks of the same tree.
 Core clock skew must stay within 120 ps across the hierarchy, between any two registers of the engine, in the top or
-in a tile. The tile's insertion delay and skew, and the skew across the hierarchy, are measured figures, given in the
-run table.
+in a tile. Flat timing of the released layout reads 33.0 ps of core clock skew at SS and 26.6 ps at FF across all
+29,983 register and SRAM clock pins, with the core clock reaching the registers 478.7 to 511.6 ps after the ``clk``
+pin at SS and 303.6 to 330.2 ps at FF; each tile's own skew is 6.9 ps at SS (runs, R16).
 
 To balance your tree against the engine's, use the engine's Liberty model, which carries the latency from the
 ``clk`` pin to the registers in its arcs.

@@ -25,16 +25,17 @@ wre_top,bench_shift_end_ns,2073
 wre_top,bench_shift_start_ns,65
 wre_top,bench_steady_end_ns,3662
 wre_top,bench_steady_start_ns,47
-wre_top,cell_area_um2,12651.1
-wre_top,core_area_um2,143497
-wre_top,die_area_um2,145138
-wre_top,excepted_endpoints,618
-wre_top,exceptions,15
-wre_top,hold_slack_ns,0.006218
+wre_top,cell_area_um2,7270.33
+wre_top,core_area_um2,146789
+wre_top,die_area_um2,148448
+wre_top,excepted_endpoints,15332
+wre_top,exceptions,17
+wre_top,hold_slack_ns,0.002504
 wre_top,max_delays_ns,0.714
+wre_top,multicycles,3
 wre_top,period_ns,0.714
-wre_top,power_mw,199.311
-wre_top,setup_slack_ns,-0.098323
+wre_top,power_mw,184.178
+wre_top,setup_slack_ns,0.018032
 wre_top,synth_cells,37103
 wre_top,timed_endpoints,55969
-wre_top,wire_length_um,1.82532e+06
+wre_top,wire_length_um,1.70777e+06

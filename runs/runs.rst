@@ -215,6 +215,15 @@ router's violation count, area the standard-cell area.
      -
      - 0
      - 7,270
+   * - R16
+     - top
+     - whole sign-off of the routed top R13g
+     - +18.0
+     - 0
+     - +2.5 (shift)
+     -
+     - 0
+     - 7,270
 
 R1 Tile size and LANES
 ----------------------
@@ -679,3 +688,62 @@ chains, and the capture changed about half of each chain's known bits. Sign-off'
 mode on ``scan_en`` and the scan ports of group 0 (chains 0 to 7): it counts them from an arrival 518.8 ps after
 group 0's edge, where its own ``at_mean_arrival`` helper gave the constraints 0 ps. Groups 1 to 3 pass, and group 4's
 mean arrival is 517.0 ps. The ``wre_top:sdc`` row keeps these values.
+
+R16 Sign-off of the released layouts
+------------------------------------
+
+``signoff run signoff/wre_top.toml --record`` ran on the routed top of R13g at commit ``acd0970`` (excerpt in
+``runs/signoff_top.txt``, figures in ``runs/signoff.csv``). It ends in SIGNOFF FAIL with 26 checks passed. It fails on ``ir`` and ``levels``, and ``sdc`` is open on its tool row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - passes: setup +18.0 ps at SS in functional mode and +521.9 ps in shift mode, hold +8.9 ps at FF in functional
+       mode and +2.5 ps in shift mode (R9: -98.3 ps setup)
+   * - ir
+     - fails: 1.877% on VDD against the top's 1.8% share, 13.1 mV at (86.4, 131.5) um, VSS 1.79%, at 184 mW of
+       the sustained workload; listed as ``wre_top:ir``
+   * - levels
+     - fails: no run of the tile's own had judged the tile's GDS, which the tile's flow had written again with the same
+       layout and a new time stamp; the tile's whole run below judges it, and a run of ``levels`` alone after it
+       passes (``--only levels``, after it)
+   * - sdc
+     - open on the tool row ``wre_top:sdc``: in shift mode the check counts ``scan_en`` and group 0's scan ports from
+       an arrival 440.3 ps after group 0's edge, where its ``at_mean_arrival`` helper gave the constraints 0 ps
+
+Passed as well: lock, size, design, structure, rtl, equiv, bench, coverage, mutants, gatesim, placement, grid,
+macros, crossings, electrical, parasitics, corners, power, LVS, DRC (on 305 of the die's 1,521 windows, which the command samples), routing, clocks, constrained and exceptions.
+The mutant run names one survivor: ``u_ahb.status_word[12]``, the BIST failure flag of ``STATUS``, held at 0. The
+testbench runs BIST only on fault-free SRAMs, so no RTL run sets the flag; the netlist BIST simulation's bad input
+does (``STATUS`` 0x1000).
+
+``signoff run signoff/wre_tile.toml --record`` on the tile, whose layout the flow rebuilt byte for byte from R5b, with
+the shift-mode ``scan_en`` budget of R15, ends in SIGNOFF PASS: 27 checks pass, setup +24.6 ps at SS and hold +7.3 ps
+at FF, IR drop 0.04% at 0.87 mW (``runs/signoff_tile.txt``). A run of the top's ``levels`` check alone then passes.
+
+The top's shift variant (``--only power,ir``) reads 169.3 mW and a drop of 0.84% on VDD and 0.78% on VSS. It counts
+each tile at its functional power, as R9 noted.
+
+The project's own checks on the same layouts:
+
+- Flat timing (``make flat-timing``): PASS, 48 checks. Setup +17.4 ps at SS in functional mode and +516.9 ps in shift
+  mode, hold +9.0 ps at FF in functional mode and +4.1 ps in shift mode. Core clock skew across the hierarchy is
+  33.0 ps at SS and 26.6 ps at FF; the SRAMs' mean arrival is 4.5 ps after the registers' at SS.
+- ``measure_cells``: the top's SLVT share is 16.6%, hold buffers 6.55% of 7,270 um2 of cell area, utilization 59.5%;
+  the tile's 0.3%, 1.27% and 62.3%.
+- ``measure_scan``: every chain traced; the tile groups hold 18.9% of the 30,069 scan flip-flops each, the top's group
+  24.6%.
+- Netlist simulations (``make sim-netlists``): the chain flush with a capture passes through all 36 chains under the
+  scan-enable protocol, BIST passes on all 40 SRAMs, and no control output is unknown after reset at either level.
+  Each simulation fails on its bad input (``make test-netlist-sims``).
+- Equivalence (``make equiv``): both levels' final netlists are equivalent to their RTL.
+- Clock reports: one pin of the top is over 60 ps at SS (60.3 ps, the AHB clock mux's input at the end of the
+  ``hclk`` port's wire) and five of the tile (63.6 ps at SS, typical 49.7 ps). Until this run the check read the
+  typical corner only; the tile's tree was built to 60 ps at R5b.
+
+CI on a fresh clone of ``10a7618`` with an empty ``HOME`` passed: 14 steps pass and 2 fail on the listed clock-slew
+misses (``check-tile``, ``check-top``), in 107 minutes while the top's whole sign-off ran beside it. It built the same
+layouts: the DEFs of both levels are byte for byte those above.

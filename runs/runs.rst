@@ -725,7 +725,9 @@ the shift-mode ``scan_en`` budget of R15, ends in SIGNOFF PASS: 27 checks pass, 
 at FF, IR drop 0.04% at 0.87 mW (``runs/signoff_tile.txt``). A run of the top's ``levels`` check alone then passes.
 
 The top's shift variant (``--only power,ir``) reads 169.3 mW and a drop of 0.84% on VDD and 0.78% on VSS. It counts
-each tile at its functional power, as R9 noted.
+each tile at its functional power, as R9 noted. The idle variants of both levels give the engine's idle
+standard-cell power as 8.447 mW against 30.46 mW at full load, 27.7% against 15% (``scripts/measure_power.py``); the
+top's runs draw 8.35 mW of it.
 
 The project's own checks on the same layouts:
 

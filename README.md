@@ -45,7 +45,7 @@ levels and the project's own checks on these layouts, R13 the top's closure layo
 | Static IR drop, top share, sustained workload | 1.8% | 1.877% (VDD), 1.79% (VSS) at 184 mW, a listed miss | top sign-off (R16) |
 | Static IR drop, tile share | 0.6% | 0.04% | tile sign-off (R16) |
 | Static IR drop, shift | within the shares | top 0.84% (VDD) at 169.3 mW (R16), tile 0.065% (R9, same tile layout) | shift variants |
-| Idle standard-cell power | within 15% of full load | 23.2% for the engine, on R8's layout and a full-load window in which the tiles evaluate a tenth of the time, a listed miss | power variants, measure_power (R9) |
+| Idle standard-cell power | within 15% of full load | 27.7% for the engine (8.45 of 30.46 mW), on a full-load window in which the tiles evaluate a tenth of the time, a listed miss | power variants, measure_power (R16) |
 | RTL coverage | 90% lines and branches | met at both levels | sign-off coverage (R16) |
 | Mutants | 85% of 30, 70% of 20 in control | pass at both levels | sign-off mutants (R16) |
 
@@ -74,8 +74,8 @@ Open (each stands in `signoff/pending`):
   only the typical corner until R16.
 - `wre_top:sdc` (a `tool:` row): sign-off's `sdc` check counts the shift ports of group 0 from
   another arrival than its own `at_mean_arrival` helper gives the constraints. Flat timing stands in and passes.
-- `idle_power`: idle standard-cell power of the engine is 23.2% of full load against 15%, from the runs of R9 on
-  R8's layout. Those runs take full load from a window in which the tiles evaluate about a tenth of the time. The
+- `idle_power`: idle standard-cell power of the engine is 27.7% of full load against 15%, from the runs of R16 on
+  the released layouts. Those runs take full load from a window in which the tiles evaluate about a tenth of the time. The
   window that the specification's sustained throughput calls for, and a new measurement, are not done; the top's
   ungated clock tree and registers draw most of its idle power.
 - The top's shift-mode power variant counts each tile at its functional power. Whether the sign-off command can be

@@ -19,8 +19,9 @@ set_propagated_clock [all_clocks]
 
 # Repair setup, hold and limits on extracted parasitics, routing each round, then mend the router's markers.
 set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+source $::env(PROJECT_ROOT)/tools/hold_padding.tcl
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-    -extract_args $extraction
+    -extract_args $extraction -hold_args [hold_padding_args]
 set markers [finish_route]
 extract_parasitics {*}$extraction
 

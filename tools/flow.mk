@@ -174,7 +174,8 @@ RC_SCRIPT = $(or $(LAYER_PARASITICS_FILE),$(PLATFORM_DIR)/setRC.tcl)
 CTS_SCRIPTS = $(PRE_CTS_TCL) $(POST_CTS_TCL) $(CTS_MORE_SCRIPTS) $(LAYER_PARASITICS_FILE) $(FLOW_SDC)
 
 $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
-	$(call refresh_stamp,$@,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CTS_SCRIPTS),$(call stage_settings,cts,$(LAYOUT_SETTINGS) TOP_SMALL_ROOT_PORTS TOP_SMALL_ROOT_BUFFER TILE_ROOT_BUFFER TOP_CLOCK_PORTS TOP_CLOCK_GATE_CELL))
+	$(call refresh_stamp,$@,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CTS_SCRIPTS),$(call stage_settings,cts,$(LAYOUT_SETTINGS) TOP_SMALL_ROOT_PORTS TOP_SMALL_ROOT_BUFFER TILE_ROOT_BUFFER TOP_CLOCK_PORTS TOP_CLOCK_GATE_CELL \
+	    TOP_TILE_CLOCK TOP_TILE_CLOCK_PIN TOP_TILE_MASTER TOP_TILE_CLOCK_DELAY_CELLS HOLD_PADDING))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(call run_orfs,cts,do-cts)
@@ -184,7 +185,7 @@ cts: $(RESULTS)/4_cts.odb
 GRT_SCRIPTS = $(FASTROUTE_SCRIPT) $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(GRT_MORE_SCRIPTS) $(LAYER_PARASITICS_FILE)
 
 $(STAMPS)/grt: $(RESULTS)/4_cts.odb FORCE
-	$(call refresh_stamp,$@,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(GRT_SCRIPTS),$(call stage_settings,grt,$(LAYOUT_SETTINGS) TOP_CLOCK_PORTS))
+	$(call refresh_stamp,$@,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(GRT_SCRIPTS),$(call stage_settings,grt,$(LAYOUT_SETTINGS) TOP_CLOCK_PORTS TOP_GRT_CLOCK_FACTOR HOLD_PADDING))
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
 	$(call run_orfs,grt,do-5_1_grt)
@@ -206,10 +207,10 @@ route: $(RESULTS)/5_route.odb
 
 # ==== Repair on the routed level: the last setup, hold and limit misses and the router's markers, as a stage of
 # its own on the routed database; the final stage starts from its result.
-ECO_SCRIPTS = $(PROJECT_ROOT)/tools/eco.tcl $(RC_SCRIPT) $(FLOW_SDC)
+ECO_SCRIPTS = $(PROJECT_ROOT)/tools/eco.tcl $(PROJECT_ROOT)/tools/hold_padding.tcl $(RC_SCRIPT) $(FLOW_SDC)
 
 $(STAMPS)/eco: $(RESULTS)/5_route.odb FORCE
-	$(call refresh_stamp,$@,$(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS),$(call settings_of,HOLD_SLACK_MARGIN ROUTED_SETUP_MARGIN LAYOUT_DONT_USE MACRO_LIBS MACRO_LIBS_fast))
+	$(call refresh_stamp,$@,$(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS),$(call settings_of,HOLD_SLACK_MARGIN HOLD_PADDING ROUTED_SETUP_MARGIN LAYOUT_DONT_USE MACRO_LIBS MACRO_LIBS_fast))
 
 $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco
 	@echo "eco of $(DESIGN_NAME) in $(RESULTS)"
@@ -311,6 +312,13 @@ report-clock: $(FINAL_FILES)
 	@! grep -l "clock slew at [a-z]*: .*, [1-9][0-9]* of" $(addprefix $(REPORTS)/clock_,$(foreach mode,$(MODES), \
 	    $(foreach corner,$(CLOCK_CORNERS),$(mode)_$(corner).txt))) \
 	    || { echo "report-clock: FAIL, clock pins over $(CLOCK_SLEW_LIMIT) ps in the reports above"; exit 1; }
+
+# Hold buffers itemized by the classes of their paths' starts and endpoints
+report-hold-buffers: $(FINAL_FILES)
+	@ODB_FILE=$(RESULTS)/6_final.odb REPORT_FILE=$(REPORTS)/hold_buffers.txt \
+	    $(LAYPNR) -exit -no_init $(FLOW_SCRIPTS)/report_hold_buffers.tcl >$(REPORTS)/hold_buffers.log 2>&1 \
+	    || { tail -n 20 $(REPORTS)/hold_buffers.log; exit 1; }
+	@head -n 12 $(REPORTS)/hold_buffers.txt
 
 # ==== Views for the level above
 

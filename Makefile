@@ -118,6 +118,7 @@ measure-top: final-top
 	    --tolerance 2 || status=1; \
 	python3 scripts/measure_scan.py --level top --tile-netlist $(BUILD_DIR)/wre_tile/final/wre_tile.v \
 	    $(BUILD_DIR)/wre_top/final/wre_top.v || status=1; \
+	$(LEVEL_MAKE) LEVEL=wre_top report-hold-buffers || status=1; \
 	exit $$status
 
 # Every level from a clean checkout to GDS, sign-off of each level and variant, and the project's own checks

@@ -22,22 +22,26 @@ step() {
     fi
 }
 
-# Sign-off of one level, then its shift and idle variants
+# Whole sign-off of one level, with its shift and idle variants beside it. The variants run only power and drop, each
+# into a folder of its own, so the whole run stays the only one at a time.
 signoff_level() {
     local level=$1
     local jobs=$2
-    step "$level" signoff run signoff/$level.toml -j "$jobs" --record
-    step "$level-shift" signoff run signoff/$level.toml -j "$jobs" --only power,ir --out "$BUILD_DIR/signoff/$level-shift" \
-        -D variant=-shift -D run=test=shift -D window=shift -D power_mode=shift
-    step "$level-idle" signoff run signoff/$level.toml -j "$jobs" --only power --out "$BUILD_DIR/signoff/$level-idle" \
-        -D variant=-idle -D run=test=idle -D window=idle
+    local variant_jobs=$3
+    step "$level" signoff run signoff/$level.toml -j "$jobs" --record &
+    local whole=$!
+    step "$level-shift" signoff run signoff/$level.toml -j "$variant_jobs" --only power,ir \
+        --out "$BUILD_DIR/signoff/$level-shift" -D variant=-shift -D run=test=shift -D window=shift -D power_mode=shift
+    step "$level-idle" signoff run signoff/$level.toml -j "$variant_jobs" --only power \
+        --out "$BUILD_DIR/signoff/$level-idle" -D variant=-idle -D run=test=idle -D window=idle
+    wait $whole
 }
 
 # Layout of the tile, then its sign-off beside the top's layout, which only reads the tile's views. The top's
 # sign-off follows the tile's, whose run judges the tile's GDS for the top's levels check.
 step tile make tile BUILD_DIR="$BUILD_DIR"
 step check-tile make check-tile BUILD_DIR="$BUILD_DIR"
-signoff_level wre_tile 6 &
+signoff_level wre_tile 5 2 &
 tile_signoff=$!
 step top make top BUILD_DIR="$BUILD_DIR"
 step check-top make check-top BUILD_DIR="$BUILD_DIR"
@@ -52,7 +56,7 @@ step check-top make check-top BUILD_DIR="$BUILD_DIR"
 ) &
 own_checks=$!
 wait $tile_signoff
-signoff_level wre_top 12
+signoff_level wre_top 10 4
 wait $own_checks
 
 # Idle standard-cell power of the whole engine: the top's cells and eight tiles', each from its own run

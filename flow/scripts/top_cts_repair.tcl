@@ -27,4 +27,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "Top clock gates: $swapped now $::env(TOP_CLOCK_GATE_CELL)"
 
+# Tiles' clock pins against the top's registers, on the built tree and before timing repair
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $::env(FLOW_SCRIPTS)/top_tile_clock.tcl
+
+# Timing repair with the level's hold padding
+source $::env(PROJECT_ROOT)/tools/hold_padding.tcl
 source $::env(FLOW_SCRIPTS)/cts_repair.tcl

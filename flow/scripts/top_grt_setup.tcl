@@ -12,3 +12,10 @@ foreach port $::env(TOP_CLOCK_PORTS) {
     assign_ndr -ndr clock_port -net $port
 }
 puts "Top routing: clock port nets $::env(TOP_CLOCK_PORTS) at three times the spacing"
+
+# Clock paths of the stage's repair, scaled to extraction of the routed top
+set ::env(TOP_GRT_CLOCK_SCALE) $::env(TOP_GRT_CLOCK_FACTOR)
+source $::env(FLOW_SCRIPTS)/top_grt_clock.tcl
+
+# Hold repair of the stage with the level's hold padding
+source $::env(PROJECT_ROOT)/tools/hold_padding.tcl

@@ -106,20 +106,37 @@ export TOP_CLOCK_GATE_CELL = ICGx1_ASAP7_75t_SL
 # route (run R13f).
 export TOP_SMALL_ROOT_PORTS = clk scan_clk_g4
 export TOP_SMALL_ROOT_BUFFER = BUFx4_ASAP7_75t_SL
-CTS_MORE_SCRIPTS = $(FLOW_SCRIPTS)/cts_repair.tcl
+CTS_MORE_SCRIPTS = $(FLOW_SCRIPTS)/cts_repair.tcl $(FLOW_SCRIPTS)/top_tile_clock.tcl $(PROJECT_ROOT)/tools/hold_padding.tcl
+# The tiles take the core clock ahead of the root gate, and the tree left their registers 18.4 ps ahead of the top's
+# at SS and 13.8 ps at FF (run R19b). A delay cell from this list goes ahead of each tile's clock pin where one
+# brings the tile nearer to the top's mean at both corners; BUFx3 in the super-low threshold adds about 22 ps at SS
+# and 12 ps at FF there (run R21a).
+export TOP_TILE_CLOCK = clk
+export TOP_TILE_CLOCK_PIN = clk
+export TOP_TILE_MASTER = wre_tile
+export TOP_TILE_CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_SL BUFx3_ASAP7_75t_R \
+    BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
 # The SRAMs stay balanced with the registers. A 25 ps lead of the vector banks' write clocks, built by the tree
 # builder, left 1,439 hold misses after routing and 24.8% SLVT from the setup it cost (run R13d).
 
 # Hold margin for the difference between the stage's own timing and sign-off's, which read the routed top's hold
-# 0.1 ps apart (runs R8 and R9)
+# 0.1 ps apart (runs R8 and R9, and R20: 7.2 against 7.1 ps).
 export HOLD_SLACK_MARGIN = 3
+# Hold repair pads no end that meets the margin. With padding, the global-routing stage inserted 5,728 hold buffers
+# for 86 ends that missed it (run R21b), most of them on SRAM inputs with hold slack in hand.
+export HOLD_PADDING = none
 # Setup margin of the routed repair: its extraction read the routed top's worst setup 13.2 ps better than sign-off's
 # (+3.2 against -10.0 ps, run R13e).
 export ROUTED_SETUP_MARGIN = 15
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_setup.tcl
-GRT_MORE_SCRIPTS = $(FLOW_SCRIPTS)/grt_setup.tcl
+GRT_MORE_SCRIPTS = $(FLOW_SCRIPTS)/grt_setup.tcl $(FLOW_SCRIPTS)/top_grt_clock.tcl $(PROJECT_ROOT)/tools/hold_padding.tcl
+# The stage's repair scales clock-path delays by this factor, the mean of the estimate's overstatement of the
+# registers' and the tiles' clock arrivals at SS and FF against extraction of the routed top (run R19b: 1.074, 1.082,
+# 1.053 and 1.062), and the hook after global routing puts the SDC's derates back before the stage writes its SDC.
+export TOP_GRT_CLOCK_FACTOR = 0.937
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_restore.tcl
 export TOP_CLOCK_PORTS = clk hclk scan_clk_g0 scan_clk_g1 scan_clk_g2 scan_clk_g3 scan_clk_g4
 # The router's passes stop with some hundred markers at the crowded tile edges; its finishing step mends them.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_finish.tcl

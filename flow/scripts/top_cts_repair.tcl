@@ -14,6 +14,13 @@ foreach port $::env(TOP_SMALL_ROOT_PORTS) {
     }
 }
 
+# The tree's root buffers beside their ports
+# The tree builder put the root buffer behind scan_clk_g4 7 um aside from the end of the port's channel, and the
+# port's net, with its jogs to it, read 11.7 fF and 60.7 ps of slew at the buffer at SS (run R21d), where clk's,
+# 5 um aside, read 9.5 fF and 52 ps. Each cell that a clock port now drives goes to the row place nearest the port,
+# as before the tree.
+source $::env(FLOW_SCRIPTS)/top_cts_root.tcl
+
 # Clock gates in the super-low threshold
 # A gate sits at the head of its branch and sees an earlier clock than the registers, whose mean arrival the port
 # budgets follow. Behind the root gate, ld_valid reached the load unit's beat gate 11.3 ps late at SS (run R19);
@@ -34,6 +41,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/top_tile_clock.tcl
 
-# Timing repair with the level's hold padding
+# Timing repair with the level's hold padding, the ports' buffers and inverters held through it
 source $::env(PROJECT_ROOT)/tools/hold_padding.tcl
+set ::env(PORT_CELLS) hold
+source $::env(FLOW_SCRIPTS)/top_port_cells.tcl
 source $::env(FLOW_SCRIPTS)/cts_repair.tcl
+set ::env(PORT_CELLS) release
+source $::env(FLOW_SCRIPTS)/top_port_cells.tcl

@@ -3,7 +3,8 @@
 # Each clock port of the top lies in the channel of the north tile row, which holds no rows, and its net runs from
 # there to its first cells. Placed by wire length alone, the AHB clock mux stood 11 um aside from the end of that
 # channel and its input read 63.9 ps of slew at SS (run R19). Each cell that a clock port drives directly goes to the
-# row place nearest to the port before the tree is built.
+# row place nearest to the port before the tree is built, and again after it, when that cell is the tree's root
+# buffer (top_cts_repair.tcl).
 set block [ord::get_db_block]
 set microns [expr {double([$block getDbUnitsPerMicron])}]
 set moved 0

@@ -19,3 +19,7 @@ source $::env(FLOW_SCRIPTS)/top_grt_clock.tcl
 
 # Hold repair of the stage with the level's hold padding
 source $::env(PROJECT_ROOT)/tools/hold_padding.tcl
+
+# The ports' buffers and inverters, held through the stage's repair; the hook after global routing releases them.
+set ::env(PORT_CELLS) hold
+source $::env(FLOW_SCRIPTS)/top_port_cells.tcl

@@ -106,7 +106,8 @@ export TOP_CLOCK_GATE_CELL = ICGx1_ASAP7_75t_SL
 # route (run R13f).
 export TOP_SMALL_ROOT_PORTS = clk scan_clk_g4
 export TOP_SMALL_ROOT_BUFFER = BUFx4_ASAP7_75t_SL
-CTS_MORE_SCRIPTS = $(FLOW_SCRIPTS)/cts_repair.tcl $(FLOW_SCRIPTS)/top_tile_clock.tcl $(PROJECT_ROOT)/tools/hold_padding.tcl
+CTS_MORE_SCRIPTS = $(FLOW_SCRIPTS)/cts_repair.tcl $(FLOW_SCRIPTS)/top_tile_clock.tcl $(PROJECT_ROOT)/tools/hold_padding.tcl \
+    $(FLOW_SCRIPTS)/top_port_cells.tcl
 # The tiles take the core clock ahead of the root gate, and the tree left their registers 18.4 ps ahead of the top's
 # at SS and 13.8 ps at FF (run R19b). A delay cell from this list goes ahead of each tile's clock pin where one
 # brings the tile nearer to the top's mean at both corners; BUFx3 in the super-low threshold adds about 22 ps at SS
@@ -119,19 +120,22 @@ export TOP_TILE_CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_A
 # The SRAMs stay balanced with the registers. A 25 ps lead of the vector banks' write clocks, built by the tree
 # builder, left 1,439 hold misses after routing and 24.8% SLVT from the setup it cost (run R13d).
 
-# Hold margin for the difference between the stage's own timing and sign-off's, which read the routed top's hold
-# 0.1 ps apart (runs R8 and R9, and R20: 7.2 against 7.1 ps).
-export HOLD_SLACK_MARGIN = 3
+# Hold margin for the difference between the stage's own timing and sign-off's. They read the routed top's hold 0.1 ps
+# apart in runs R8, R9 and R20, but without padding (below) an SRAM input that the routed repair kept at +1.8 ps read
+# -0.3 ps in sign-off (R21c); the tile's margin of 6 ps covers that.
+export HOLD_SLACK_MARGIN = 6
 # Hold repair pads no end that meets the margin. With padding, the global-routing stage inserted 5,728 hold buffers
 # for 86 ends that missed it (run R21b), most of them on SRAM inputs with hold slack in hand.
 export HOLD_PADDING = none
 # Setup margin of the routed repair: its extraction read the routed top's worst setup 13.2 ps better than sign-off's
-# (+3.2 against -10.0 ps, run R13e).
-export ROUTED_SETUP_MARGIN = 15
+# (+3.2 against -10.0 ps, run R13e), and 0.5 ps better in R21c (+10.5 against +10.0 ps). At 15 ps the repair kept
+# hold at SRAM inputs at +1.8 ps rather than spend setup slack under that margin (R21c).
+export ROUTED_SETUP_MARGIN = 10
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_setup.tcl
-GRT_MORE_SCRIPTS = $(FLOW_SCRIPTS)/grt_setup.tcl $(FLOW_SCRIPTS)/top_grt_clock.tcl $(PROJECT_ROOT)/tools/hold_padding.tcl
+GRT_MORE_SCRIPTS = $(FLOW_SCRIPTS)/grt_setup.tcl $(FLOW_SCRIPTS)/top_grt_clock.tcl $(PROJECT_ROOT)/tools/hold_padding.tcl \
+    $(FLOW_SCRIPTS)/top_port_cells.tcl
 # The stage's repair scales clock-path delays by this factor, the mean of the estimate's overstatement of the
 # registers' and the tiles' clock arrivals at SS and FF against extraction of the routed top (run R19b: 1.074, 1.082,
 # 1.053 and 1.062), and the hook after global routing puts the SDC's derates back before the stage writes its SDC.

@@ -915,3 +915,125 @@ After the release run, on the same build (R20b): the top's ``crossings`` check a
 passed, ``record`` writing the figures (``runs/signoff_tile.txt``). The top's ``levels`` check alone then passes. The top
 would so fail no check on these layouts; it is not signed off while ``sdc`` stands open on its ``tool:`` row, and
 the release bars (``--release``) allow nothing open, so they were not run.
+
+R21 Hold buffers of the top
+---------------------------
+
+R19b's 8,666 hold buffers (8.35% of cell area), itemized by ``make report-hold-buffers``
+(``flow/scripts/report_hold_buffers.tcl``; each chain of hold buffers followed back through combinational cells to
+its starts and forward to its endpoints), end on SRAM inputs for 70% of their area and start at a tile for 59%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start -> endpoints
+     - R19b cells
+     - R19b um2
+     - R21c cells
+     - R21c um2
+   * - tile -> SRAM
+     - 2,137
+     - 177.3
+     - 179
+     - 15.5
+   * - register and tile -> SRAM
+     - 1,559
+     - 113.8
+     - 208
+     - 16.6
+   * - register -> scan input
+     - 1,217
+     - 74.5
+     - 231
+     - 17.4
+   * - register, tile and deeper cones -> SRAM
+     - 995
+     - 69.7
+     - 37
+     - 3.0
+   * - register -> SRAM
+     - 948
+     - 63.4
+     - 66
+     - 5.2
+   * - port -> register data input
+     - 504
+     - 36.3
+     - 326
+     - 25.7
+   * - all
+     - 8,666
+     - 622.2
+     - 1,242
+     - 100.4
+
+Counted by stage, the tree stage left 2,171 hold buffers in R19b and global routing brought them to 7,891. Three
+causes were found and each was taken out in a run of its own, judged at the tree and global-routing stages:
+
+- R21a: the tiles take the core clock ahead of the root gate, and the tree left their registers 18.3 ps ahead of the
+  top's at SS and 14.1 ps at FF. ``flow/scripts/top_tile_clock.tcl`` measures, after the tree is built, each tile's
+  register arrival (pin arrival plus the clock tree path of its view) against the mean of the top's registers at both
+  corners, tries each cell of ``TOP_TILE_CLOCK_DELAY_CELLS`` ahead of the tile's clock pin and keeps the one with the
+  least residual: BUFx3 in the super-low threshold on five tiles and BUFx6f on three, residuals within 5.3 ps at SS
+  and 2.8 ps at FF. Hold buffers 7.61% (8,044 cells), setup +18.6 ps, SLVT 16.5%.
+- R21b: the global-route estimate put the clock nets' capacitance about a sixth above extraction of the routed top,
+  whose clock nets are routed at a wider spacing (fitted from the routed top: 0.14 to 0.16 fF/um on M4 to M7 for
+  clock nets, 0.16 to 0.21 for signal nets). Its clock arrivals were 7.4% (SS) and 8.2% (FF) late at the top's
+  registers and 5.3% and 6.2% at the tiles' pins, so that the stage saw the tiles' outputs about 15 ps earlier
+  against the top's registers at FF than extraction does. The stage's repair now scales clock-path derates by 0.937
+  (``flow/scripts/top_grt_clock.tcl``); its hold misses before repair fell from -2,691.5 to -494.6 ps in total, but
+  the count came to 7.52% (8,131 cells).
+- R21c: that stage had found 86 ends missing the hold margin and inserted 5,728 hold buffers. The router's hold
+  repair pads, besides the ends that miss the margin, every end that meets it narrowly. With padding off
+  (``HOLD_PADDING = none``, ``tools/hold_padding.tcl``) the tree stage inserted 764, global routing 428 for 361 ends,
+  and the routed repair 48: 1,242 cells, 1.45% of cell area. Setup +10.5 ps, hold +2.7 ps at FF in the flow's
+  final report; flat timing passes (setup +5.6 ps at SS, hold +2.7 ps at FF, skew 41.2 ps at SS and 36.1 ps at FF).
+
+Sign-off's ``slack`` and ``electrical`` checks alone on R21c then failed on two items: hold at FF by -0.3 ps at one
+SRAM input (``u_tile7/res_data[63]`` to ``u_vstore.u_bank29.u_macro/wdata_in[63]``), which the routed repair had kept
+at +1.8 ps rather than spend setup slack under its 15 ps setup margin, and the port-buffer rule at ``ahb_hsize[0]``
+and ``ahb_hsize[2]``, whose inverters the tree stage's setup repair had merged into an OR3. R21d holds the ports'
+buffers and inverters through the repairs of the tree and global-routing stages (``flow/scripts/top_port_cells.tcl``),
+takes the hold margin from 3 to 6 ps, as the tile's, and the routed repair's setup margin from 15 to 10 ps, since the
+flow and sign-off read setup 0.5 ps apart on R21c.
+
+- R21d: hold 6 ps, routed setup margin 10 ps, port cells held. Sign-off's ``slack`` and ``electrical`` would pass on
+  hold, but the clock report put the root buffer behind ``scan_clk_g4`` at 60.7 ps of input slew at SS in shift
+  mode: the port's net read 11.7 fF against 9.5 fF on ``clk``'s, which runs down the same channel, with a jog of 7 um
+  on M6 to a root buffer that the tree builder had placed aside from the channel's end.
+- R21e: after the tree the cells that the clock ports drive, now the tree's root buffers, go again to the row place
+  nearest their port (``flow/scripts/top_cts_root.tcl``, sourced by ``top_cts_repair.tcl``); the roots of
+  ``scan_clk_g0`` to ``scan_clk_g3`` move from 48 um below their ports to 2.6 um. Worst clock-network slew 58.7 ps
+  at SS (the AHB clock's root, functional mode) and 58.0 ps in shift mode, every pin under 60 ps at every corner
+  and mode. The flow's final report: setup +11.8 ps at SS, hold +6.2 ps at FF. Sign-off's ``slack`` and
+  ``electrical`` checks alone pass: setup +17.6 ps, hold +3.8 ps. Flat timing passes: setup +14.1 ps at SS, hold
+  +6.2 ps at FF, core clock skew 37.4 ps at SS and 33.1 ps at FF with the SRAMs 10.0 ps after the registers' mean at
+  SS. Hold buffers 1,546 cells, 124.0 of 6,871.8 um2 (1.80%); SLVT 15.6%; utilization 59.2%.
+
+.. list-table:: The top before and after (flow figures; R19b from its release-run sign-off and flat timing)
+   :header-rows: 1
+
+   * - Figure
+     - R19b
+     - R21e
+   * - hold buffers
+     - 8,666 cells, 8.35%
+     - 1,546 cells, 1.80%
+   * - cell area
+     - 7,455.4 um2
+     - 6,871.8 um2
+   * - SLVT
+     - 19.1%
+     - 15.6%
+   * - setup, hold (sign-off)
+     - +18.3 ps, +7.1 ps
+     - +17.6 ps, +3.8 ps (``slack`` alone)
+   * - flat setup at SS, hold at FF
+     - +21.1 ps, +7.2 ps
+     - +14.1 ps, +6.2 ps
+   * - core clock skew, SS and FF
+     - 51.8 ps, 40.2 ps
+     - 37.4 ps, 33.1 ps
+   * - tiles' registers before the top's at FF
+     - 13.8 ps
+     - within 2.8 ps (tree stage)

@@ -110,7 +110,9 @@ covering test or run is in the repository yet.
      - hold-buffer area of the routed top (runs, R8); flat timing of the hierarchy
      - run: hold buffers 6.55% of the top's cell area, with delay cells for hold (runs, R13c and R13g); a 25 ps lead of
        the write clocks built by the tree builder cost more than it saved (R13d); SRAM clocks 4.5 ps from the
-       registers' mean in flat timing at SS (R16)
+       registers' mean in flat timing at SS (R16). With the root gate (row A1) hold buffers rose to 8.35% (R19b);
+       with a buffer ahead of each tile's clock pin, the routing stage's clock estimate scaled to extraction and hold
+       repair without padding, they are 1.80%, of which SRAM inputs take 42% (runs, R21)
    * - R12
      - At 4 mW for each SRAM alone, the top's drop came to about 1.8% on the 50 um bump array, over its 1.6% share,
        while the tile's 0.8% was four times a block's usual own drop.

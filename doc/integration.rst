@@ -287,13 +287,14 @@ Clock tree and skew
 ~~~~~~~~~~~~~~~~~~~
 
 The top's tree starts at the ``clk`` pin. It balances the clock pins of the eight tiles, each counted with the
-tile's insertion delay from its views, against the top's registers. The SRAM clock pins are sinks of the same tree.
-Core clock skew must stay within 120 ps across the hierarchy, between any two registers of the engine, in the top or
-in a tile. Flat timing of the released layout reads 51.8 ps of core clock skew at SS and 40.2 ps at FF across all
-29,988 register and SRAM clock pins, with the core clock reaching them 574.0 to 625.8 ps after the ``clk`` pin at SS
-and 364.7 to 404.9 ps at FF. Each tile's own skew is 5.7 ps at SS. The SRAMs' clock arrives 25.9 ps after the
-registers' mean at SS and 17.3 ps at FF, because the branch behind the top's root clock gate, which holds the top's
-registers and the SRAMs, is balanced against the tiles' clock pins only coarsely (runs, R19).
+tile's insertion delay from its views, against the top's registers, and a buffer ahead of each tile's clock pin
+(``tile_clock_delay*``) takes up what the tree builder leaves between the tiles and the branch behind the top's root
+clock gate. The SRAM clock pins are sinks of the same tree. Core clock skew must stay within 120 ps across the
+hierarchy, between any two registers of the engine, in the top or in a tile. Flat timing of the released layout reads
+37.4 ps of core clock skew at SS and 33.1 ps at FF across all 29,988 register and SRAM clock pins, with the core clock
+reaching them 584.8 to 622.2 ps after the ``clk`` pin at SS and 369.2 to 402.3 ps at FF. Each tile's own skew is
+5.7 ps at SS, and the tiles' mean arrivals lie within 1 to 8 ps after the top's registers' mean at SS. The SRAMs'
+clock arrives 10.0 ps after the registers' mean at SS and 8.8 ps at FF (runs, R21e).
 
 To balance your tree against the engine's, use the engine's Liberty model, which carries the latency from the
 ``clk`` pin to the registers in its arcs.

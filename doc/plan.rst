@@ -326,32 +326,41 @@ to 24.8% of the cells. Hold repair uses the delay cells HB1xp67 to HB4xp67 inste
 for the area that BUFx2 buys (run R13c). With them, hold buffers came to 6.55% of the top's standard-cell area before
 the root gate was built (run R13g).
 
-In the released top, hold buffers are 8,666 cells and 622.2 um2, 8.35% of the top's 7,455.4 um2 of standard cells
-(run R19b). That is over the 7% target and is a listed miss of the top. The tree builder balances the gated branch,
-which holds the top's registers and the SRAMs, against the tiles' clock pins only coarsely, so both are now clocked
-later than the tiles' registers (see the flat timing figures below), and hold repair pads more paths. Balancing the
-tiles' clock pins against the gated branch, for example by a delay cell ahead of each, is not done.
+The root gate left the branch behind it, which holds the top's registers and the SRAMs, later than the tiles' clock
+pins, which take the clock ahead of it: the tiles' registers were clocked 18.3 ps before the top's at SS and 14.1 ps
+at FF, and hold buffers rose to 8.35% of the top's cell area (run R19b). After the tree is built,
+``flow/scripts/top_tile_clock.tcl`` measures each tile's register arrival (its clock pin plus the clock tree path of
+its view) against the mean of the top's registers at SS and FF and puts the buffer from a short list that leaves the
+least residual ahead of the tile's clock pin: BUFx3 or BUFx6f in the super-low threshold, about 22 ps at SS and 12 ps
+at FF, with residuals within 5.3 ps at SS and 2.8 ps at FF (run R21a). Two causes in the flow were found with it. The
+global-route estimate prices the tree's nets, which are routed at a wider spacing, about a sixth above extraction, so
+the routing stage's repair scales clock delays by 0.937 (run R21b). And the router's hold repair pads, besides the
+ends that miss the margin, every end that meets it narrowly: it had inserted 5,728 buffers for 86 ends. Without that
+padding, with a hold margin of 6 ps, hold buffers are 1,546 cells and 124.0 um2, 1.80% of the top's 6,871.8 um2 of
+standard cells, against the 7% target (run R21e). ``make report-hold-buffers`` itemizes them by start and endpoint:
+a fifth each from ports to registers, from tiles to SRAM inputs and on scan links.
 
 =======================================  ==================  ==================================================
 Clock path at SS                         Insertion (ps)      Source
 =======================================  ==================  ==================================================
 tile, ``clk`` pin to its registers       169.7 to 210.1      the routed tile's clock report, with the derates,
                                                              mean 189.8 ps (run R17)
-top, ``clk`` port to the sinks, routed   382.3 to 663.2      the routed top's clock report, with the derates,
-                                                             mean 601.1 ps at the registers (run R19b)
-engine, ``clk`` port to every register   574.0 to 625.8      flat timing of the top with its eight tiles,
-                                                             mean 588.4 ps (run R19b)
+top, ``clk`` port to the sinks, routed   405.0 to 660.4      the routed top's clock report, with the derates,
+                                                             mean 600.0 ps at the registers (run R21e)
+engine, ``clk`` port to every register   584.8 to 622.2      flat timing of the top with its eight tiles,
+                                                             mean 603.6 ps (run R21e)
 =======================================  ==================  ==================================================
 
 The early end of the top's range is a tile's clock pin, that of tile 3, which the tree reaches early by the tile's own
-insertion. The late end is a vector bank's read clock. In flat timing at SS a tile's registers are clocked 574.0 to
-596.1 ps after the port, and the top's registers 583.7 to 625.8 ps, with a mean of 601.3 ps (run R19b).
+insertion. The late end is a vector bank's read clock. In flat timing at SS the tiles' registers are clocked 598.2 to
+610.6 ps after the port, their means 601.1 to 607.9 ps, and the top's registers 584.8 to 622.2 ps, with a mean of
+600.2 ps (run R21e).
 
 Flat timing of the top with its eight tiles measures the skew across the hierarchy against the 120 ps. Over all
-29,988 register and SRAM clock pins it reads 51.8 ps at SS and 40.2 ps at FF, and each tile's own skew is 5.7 ps at
-SS (run R19b). The SRAMs' mean clock arrival is 25.9 ps after the registers' mean at SS and 17.3 ps at FF (run R19b),
-where it was 4.5 ps at SS before the root gate (run R13g). Flat timing still closes with this offset, with a worst
-setup slack of +21.1 ps at SS and a worst hold slack of +20.2 ps at SS and +7.2 ps at FF (run R19b).
+29,988 register and SRAM clock pins it reads 37.4 ps at SS and 33.1 ps at FF, and each tile's own skew is 5.7 ps at
+SS (run R21e). The SRAMs' mean clock arrival is 10.0 ps after the registers' mean at SS and 8.8 ps at FF (run R21e).
+Flat timing closes with a worst setup slack of +14.1 ps at SS and a worst hold slack of +16.4 ps at SS and +6.2 ps
+at FF (run R21e).
 
 The ``clk`` and ``scan_clk_g4`` ports each drive a small root buffer (BUFx4) ahead of their trees. Both pins sit
 above the channel between tiles 1 and 2, and each port's wire runs about 80 um past the north tile row, down a
@@ -362,9 +371,10 @@ doubled the hold misses at global route (run R13f), so only these two ports have
 The seven clock port nets are routed at the minimum width with three times the minimum spacing on M4 to M7, which cuts
 their coupling. Wider wires, the second width of each layer, had doubled the capacitance of the ``clk`` net and raised
 the slew at its root buffer to 86.4 ps at SS (run R18). Before the tree is built, every cell that a clock port drives is
-placed at the row place nearest its port. Placed by wire length alone, the AHB clock mux stood 11 um aside from the end
-of the ports' channel and read 63.9 ps at its input (run R19). In the released top the worst clock-network slew at SS is
-58.0 ps, at the root buffer behind ``scan_clk_g4``, and 53.0 ps at the AHB clock mux, with no pin over 60 ps (run R19b).
+placed at the row place nearest its port, and after it so is the tree's root buffer. Placed by wire length alone, the
+AHB clock mux stood 11 um aside from the end of the ports' channel and read 63.9 ps at its input (run R19), and the root
+buffer behind ``scan_clk_g4``, 7 um aside, read 60.7 ps (run R21d). In the released top the worst clock-network slew
+at SS is 58.7 ps, at the AHB clock's root buffer, and 58.0 ps in shift mode, with no pin over 60 ps (run R21e).
 
 Resets
 ~~~~~~

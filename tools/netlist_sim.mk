@@ -89,7 +89,8 @@ define netsim_simulate
 endef
 
 # Chain flush and capture: the chains are traced first, and the bench checks every traced chain even where another
-# fails. The tester keeps to the scan protocol, which the bench asserts.
+# fails. The tester keeps to the scan protocol, which the bench asserts. The top captures with its root gate's enable
+# register shifted to 1, and each of its own chains must show a flip-flop behind the gate that captured.
 NETSIM_CHAIN_BENCH = tb/netlist/wre_net_chain_check.sv tb/netlist/wre_net_scan_tester.sv \
     tb/netlist/wre_net_scan_protocol.sv
 NETSIM_CHAIN_TILE_BENCH ?= tb/netlist/wre_net_chains_tile_tb.sv
@@ -191,6 +192,9 @@ test-netlist-sims: $(NETSIM_MODELS)
 	    $(NETSIM_BAD)/protocol/wre_net_chains_top_tb.sv,1)
 	$(call netsim_bad_run,sim-chains-top,NETSIM_CHAIN_TOP_BENCH=$(NETSIM_BAD)/protocol/wre_net_chains_top_tb.sv, \
 	    $(NETSIM_DIR)/chains-top-bad/sim.log,scan protocol wre_top: FAIL)
+	$(call netsim_bad_copy,tests/cases/netlist_root_gate_closed.sed,$(NETSIM_TOP_NETLIST),$(NETSIM_BAD)/gate/wre_top.v,1)
+	$(call netsim_bad_run,sim-chains-top,NETSIM_TOP_NETLIST=$(NETSIM_BAD)/gate/wre_top.v NETSIM_VARIANT=-gate-bad, \
+	    $(NETSIM_DIR)/chains-top-gate-bad/sim.log,root gate capture wre_top: FAIL$(comma) 4 of 4 top chains failed)
 	$(call netsim_bad_copy,tests/cases/netlist_bist_stuck_bit.sed,$(NETSIM_VECTOR_MODEL), \
 	    $(NETSIM_BAD)/bist/fakeregfile_128x64.sv,2)
 	$(call netsim_bad_copy,tests/cases/netlist_bist_stuck_bit.sed,$(NETSIM_TOP_NETLIST),$(NETSIM_BAD)/bist/wre_top.v,1)

@@ -128,7 +128,9 @@ top and the tiles) to 120 ps, and each shift group to the same. It fails on a mi
 
 ``make sim-netlists`` runs three simulations of the final netlists: a flush of a pseudo-random pattern through every
 chain of every shift group with the staggered scan clocks, memory BIST of all 40 SRAMs started over AHB-Lite, and a
-four-state run from unknown state in which no control output may stay unknown after reset.
+four-state run from unknown state in which no control output may stay unknown after reset. In the top's flush the
+capture runs with a 1 shifted into the root clock gate's enable register, and on each of the top's own chains at
+least one flip-flop clocked through that gate (traced in the netlist) must change in the capture.
 
 Tests
 -----
@@ -173,6 +175,9 @@ Each script must fail on the bad inputs in ``tests/cases/`` with the line shown.
    * - ``netlist_scan_enable_with_edges.sed`` (``make test-netlist-sims``)
      - the tester's quiet periods taken out, so that ``scan_en`` changes in a period with shift edges
      - ``scan protocol wre_top: FAIL``
+   * - ``netlist_root_gate_closed.sed`` (``make test-netlist-sims``)
+     - the top's root clock gate with its enable tied low
+     - ``root gate capture wre_top: FAIL, 4 of 4 top chains failed``
 
 Limits
 ------

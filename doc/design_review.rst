@@ -211,9 +211,42 @@ tests and RTL in agreement on the wake-up latencies. Its findings and their stat
 
 - F1: on a closed gate the core's logic enters reset one edge later than the reset section of the Katoomba-WRE
   interface said. The interface now states the extra edge; no port shows it.
-- F2: the top's capture check in the netlist chain simulation counts changed responses overall, so it does not prove
-  that registers behind the root gate capture, which they do only when the enable register shifts in a 1. Open: the
-  check is not yet sharpened.
+- F2: the top's capture check in the netlist chain simulation counted changed responses overall, so it did not prove
+  that registers behind the root gate capture, which they do only when the enable register shifts in a 1. The chain
+  simulation now traces in the final netlist which flip-flops are clocked through the root gate and where its enable
+  register sits in the chains, shifts a 1 into that register for the capture, and compares each gated flip-flop's
+  response with the bit it held before the capture. On each of the top's four chains at least one gated flip-flop must
+  change. A netlist whose root gate has its enable tied low fails the check (``make test-netlist-sims``). A second
+  capture with a 0 in the enable register, in which no gated flip-flop may change, passed once on the released
+  netlists and failed on a netlist with the enable tied high; it is left out of the regular run, whose top chain
+  simulation it would take from about 800 to 1,200 s. Netlist simulation of the released layouts (runs, R22):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Chain
+       - Flip-flops behind the gate
+       - Changed with the enable at 1
+       - Changed with the enable at 0 (second capture, run once)
+     * - 32
+       - 1,845 of 1,849
+       - 289 of 1,834 known
+       - 0 of 1,845
+     * - 33
+       - 1,847 of 1,849
+       - 299 of 1,806 known
+       - 0 of 1,847
+     * - 34
+       - 1,849 of 1,849
+       - 330 of 1,745 known
+       - 0 of 1,849
+     * - 35
+       - 1,531 of 1,847
+       - 135 of 1,366 known
+       - 0 of 1,531
+
+  Gated flip-flops with an unknown response (11 to 165 a chain after the capture) are left out of the known counts;
+  why they are unknown is not yet looked into.
 - F3: the root gate's enable comes from a register clocked at the registers' latency while the gate sees the root's
   clock. Its slack is recorded in runs, R19.
 - F4: the root gate is an ICGx1 and could repeat the tile's root slew miss of R16. The clock reports of R19 read every

@@ -11,7 +11,8 @@ module wre_net_scan_tester #(
   parameter real STAGGER_NS = 2.0,
   parameter real ENABLE_DELAY_NS = 0.5,
   parameter int  QUIET_PERIODS = 1,
-  parameter int  SHIFTS = 1
+  parameter int  SHIFTS = 1,
+  parameter int  CAPTURES = 1
 ) (
   output logic [GROUPS-1:0] scan_clock,
   output logic              scan_en,
@@ -65,15 +66,23 @@ module wre_net_scan_tester #(
     change_pending = 1'b0;
     #(PERIOD_NS);
 
-    // Load every chain
-    $display("scan tester: %0d shifts, then a capture, then %0d shifts", SHIFTS, SHIFTS);
-    pulse_groups(SHIFTS);
+    // Announce the sequence
+    if (CAPTURES == 1) begin
+      $display("scan tester: %0d shifts, then a capture, then %0d shifts", SHIFTS, SHIFTS);
+    end else begin
+      $display("scan tester: %0d times %0d shifts and a capture, then %0d shifts", CAPTURES, SHIFTS, SHIFTS);
+    end
 
-    // Capture once in each group
-    change_enable(1'b0);
-    $display("scan tester: capture at %0.3f ns", $realtime);
-    pulse_groups(1);
-    change_enable(1'b1);
+    for (int capture = 0; capture < CAPTURES; capture++) begin
+      // Load every chain
+      pulse_groups(SHIFTS);
+
+      // Capture once in each group
+      change_enable(1'b0);
+      $display("scan tester: capture at %0.3f ns", $realtime);
+      pulse_groups(1);
+      change_enable(1'b1);
+    end
 
     // Unload the response and load again
     pulse_groups(SHIFTS);

@@ -90,13 +90,15 @@ foreach name $pins {
 puts [format "clock slew at %s: worst %.1f ps at %s, %d of %d pins of the clock network over %s ps" $corner $worst \
     $worst_pin $over [llength $pins] $::env(CLOCK_SLEW_LIMIT)]
 
-# Hold buffers against the cell area, taps, fill and decap left out
+# Hold buffers against the standard-cell area; macros, taps, fill and decap left out
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
 foreach inst [get_cells *] {
     set master [get_property $inst ref_name]
     if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+    set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+    if {$db_inst ne "NULL" && [[$db_inst getMaster] isBlock]} continue
     set area [get_property $inst area]
     set cell_area [expr {$cell_area + $area}]
     if {[string match hold* [get_name $inst]]} {

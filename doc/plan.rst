@@ -425,8 +425,8 @@ core at 60%                                            146,723
 
 The square root of 146,723 um2 is 383.04 um. Rounded up to the row grid of 0.27 um, which the 0.054 um sites also
 divide, the core is 383.13 um a side. With the margins the die is 385.29 um a side, 148,448 um2, within the outline
-goal of 156,200 um2. Routed, the top holds 7,455.4 um2 of standard cells and 346.0 um2 of taps besides the macros,
-59.6% of its 146,788.6 um2 core (run R19b).
+goal of 156,200 um2. Routed, the top holds 6,871.8 um2 of standard cells and 346.0 um2 of taps besides the macros,
+59.2% of its 146,788.6 um2 core (run R21e).
 
 Bands
 ~~~~~
@@ -610,7 +610,8 @@ lay beyond the row's end, so the 18 nm rails, about 28 ohms a micron together, c
 (run R17a). The layout has many such row ends beside the 40 macros, because the tile's strap pitch takes no account
 of the macros' positions. The M5 straps at 2.7 um brought the drop of that database to 1.19% in the project's own
 analysis (run R17a), and the routed top of run R18b, whose grid the released top keeps, reads 1.07% in the same
-analysis (run R18). Sign-off's drop for the released top is pending and is measured in the release run (R20).
+analysis (run R18). Sign-off reads the released top's drop at 1.07% on VDD and 1.11% on VSS at 200.3 mW, and 0.85%
+and 0.78% in shift at 185.9 mW (release run R22).
 
 The split is checked separately for the sustained workload (activity from test=workload) and for shift (activity from
 the shift simulation). Each SRAM counts 4 mW, 160 mW for the 40 SRAMs. The SRAM views also charge a placeholder
@@ -669,14 +670,14 @@ synthesized            about 19,800 cells (run R1)  37,184 cells, of which 48
                                                     are tiles and SRAMs (run
                                                     R19b)
 registers              2,835                        7,405                       30,085
-routed cells           23,635 (run R17)             57,811 (run R19b)           246,891
-routed cell area       3,540.7 um2                  7,455.4 um2                 35,781 um2
-SLVT cells             69, 0.3%                     11,028, 19.1%
-hold buffers           460 cells, 42.3 um2, 1.19%   8,666 cells, 622.2 um2,
-                                                    8.35%, over the 7% target
+routed cells           23,635 (run R17)             49,558 (run R21e)           238,638
+routed cell area       3,540.7 um2                  6,871.8 um2                 35,197 um2
+SLVT cells             69, 0.3%                     7,713, 15.6%
+hold buffers           460 cells, 42.3 um2, 1.19%   1,546 cells, 124.0 um2,
+                                                    1.80% (run R21e)
 taps                   983                          11,864
 core                   75.546 x 75.600 um           383.13 x 383.13 um
-utilization            62.5%                        59.6%
+utilization            62.5%                        59.2%
 =====================  ===========================  ==========================  =====================
 
 ``LANES`` was set from 4 and 2 to come nearest 30,000 cells a tile, and 4 is nearest. The tile came out about a
@@ -694,4 +695,5 @@ top's root gate closes 9 cycles after the core's last activity and stops the top
 SRAM clock pins (see "Clock structure"). What remains clocked while idle is the free part of the core tree up to the
 root gate and the tiles' root gates, the few registers listed there, and the AHB side. The figure is measured by
 two power runs, with activity from test=idle and from test=workload. The SRAMs' 4 mW each is outside this target.
-Idle and full-load power of the released layouts are measured in the release run (R20).
+In the release run (R22) the engine's standard cells draw 38.79 mW at full load and 2.357 mW idle (6.1%), the top's
+cells 21.71 and 2.26 mW of that; the top's macros, its 40 SRAMs and eight tiles, add 178.6 mW at full load.

@@ -12,7 +12,8 @@ bit-parallel; the top (`wre_top`) holds the program in eight 256x256 instruction
 **Release 1.1 is commit `5517005`** (release 1.0 was `b6f815f`). Its release run (R22) ran `make signoff` from a
 clean checkout with an empty build folder: both levels from synthesis to GDS, byte for byte the layouts of runs R17
 (tile) and R21e (top), every project check, and each level's whole sign-off with its shift and idle variants beside
-it, in 132 minutes. The commits after it change documents, records, a line of the clock report and the top's netlist chain test only.
+it, in 132 minutes. The commits after it change documents, records, a line of the clock report and the top's netlist
+chain test only.
 
 **The tile is signed off; the top is not.** The tile's whole sign-off ends in SIGNOFF PASS (R22). The top's ends in
 SIGNOFF OPEN: 28 checks pass, among them setup, hold, IR drop, DRC, LVS, gate simulation and mutants, and its `sdc`

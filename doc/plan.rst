@@ -313,8 +313,7 @@ Behind the root gate the other clock gates of the top are clocked about 215 ps a
 from which the port budgets count. With the regular-threshold gate and its 67 ps of enable setup, the path from
 ``ld_valid`` into the load unit's beat gate missed setup at SS by 11.3 ps (run R19). Every clock gate of the top is
 therefore the super-low-threshold ICGx1, whose enable setup is 24 ps shorter. In the released top the 45 clock gate
-enables have a worst setup slack of +18.7 ps at SS, at that beat gate, and the root gate's own enable has +92.8 ps
-at SS without derates (run R19b).
+enables have a worst setup slack of +23.0 ps at SS in the flow's final report (run R21e; +18.7 ps in R19b).
 
 The top's clock tree balances the tiles' clock pins, which carry each tile's own insertion delay, against the top's
 registers, because core clock skew must stay within 120 ps across the hierarchy, between any two registers of the
@@ -399,7 +398,7 @@ Floorplan
 Data flows west to east along a horizontal spine through the middle of the die, from the load port on the west edge to
 the waveform port on the east edge. The tiles sit in two rows with their ports facing the spine, and each tile's banks
 sit between the tile and the spine, in a column as wide as the tile. The floorplan is that of run R13g, and the released
-top (run R19b) uses it unchanged. Positions are measured from the core's south-west corner, and the die adds a margin of
+top (run R21e) uses it unchanged. Positions are measured from the core's south-west corner, and the die adds a margin of
 1.08 um (four rows) on each side.
 
 Outline
@@ -629,7 +628,7 @@ synchronizers are not scanned, which leaves 11 of the top's 7,405 registers off 
 
 No shift edge may clock more than a quarter of the scan flip-flops. Each group shifts on its own edge, so a group's
 share is its flip-flops over the total. The counts below are the scan flip-flops and chains of the routed tile (run
-R17) and top (run R19b).
+R17) and top (run R21e; its chains are those of R19b, since scan is stitched at placement, which R21 kept).
 
 ====================  ===============  ======================================  =======
 Group                 Scan flip-flops  Chain lengths                           Share

@@ -84,8 +84,11 @@ Open (each stands in `signoff/pending`, or is said here):
   the readback's buffer-empty term and an instruction bank's enable) (R22).
 - The chain test's capture with the root gate closed, in which no gated flip-flop may change, works but is left out of
   the regular run, whose top chain simulation it would take from about 800 to 1,200 s.
-- CI took 65 minutes at the last landing (release 1.0's records), against an aim of 30. It was not timed for this
-  release, whose top chain test and its new bad input add one more top chain simulation.
+- CI takes 61 minutes against an aim of 30: `.ci/run` on a fresh clone of `6cc490b` with an empty `HOME` passed all
+  16 steps. Its longest chain is the tile's layout (4 minutes), the top's layout (12), the top's early sign-off check
+  (9) and the netlist simulations with their bad inputs (36, in sequence, three top chain simulations of 11 to 14
+  minutes each among them); the function checks (26 minutes for the top) and the layout sign-off groups (22) run
+  beside it. Running the bad inputs beside the simulations, and the early check beside the top's layout, is not done.
 
 ## Using the repository
 

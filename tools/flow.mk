@@ -81,6 +81,10 @@ FORCE:
 
 # ==== Synthesis
 
+# Tcl files that the flow SDC sources from its own folder (FLOW_SDC_SOURCES, set by a level) count as its inputs, and
+# go beside the copy of it that the floorplan reads.
+FLOW_SDC_FILES = $(FLOW_SDC) $(FLOW_SDC_SOURCES)
+
 # A run for another LANES synthesizes a run-time copy of the package with that value.
 ifneq ($(LANES),)
 SYNTH_DIR = $(LEVEL_DIR)/synth-lanes$(LANES)
@@ -103,7 +107,7 @@ SYNTH_LAYOUT_FIGURES ?= $(SYNTH_LAYOUT_FIGURES_$(LEVEL))
 SYNTH_SETTINGS = DESIGN_NAME SLOW_CELL_LIBS MACRO_LIBS CELL_LEFS FLOW_DONT_USE SYNTH_EFFORT SYNTH_LAYOUT_FIGURES THREADS
 
 $(STAMPS)/synth: $(SYNTH_RTL) FORCE
-	$(call refresh_stamp,$@,$(SYNTH_RTL) $(FLOW_SDC) tools/synth.tcl,$(call settings_of,$(SYNTH_SETTINGS)) $(shell $(GATESYN) --version))
+	$(call refresh_stamp,$@,$(SYNTH_RTL) $(FLOW_SDC_FILES) tools/synth.tcl,$(call settings_of,$(SYNTH_SETTINGS)) $(shell $(GATESYN) --version))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth
 	@mkdir -p $(@D)
@@ -142,12 +146,13 @@ FLOORPLAN_SCRIPTS = $(PDN_TCL) $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(MACR
     $(FLOORPLAN_MORE_SCRIPTS) $(FLOW_SCRIPTS)/scan_cells.tcl
 
 $(STAMPS)/floorplan: $(SYNTH_NETLIST) FORCE
-	$(call refresh_stamp,$@,$(SYNTH_NETLIST) $(FLOW_SDC) $(FLOORPLAN_SCRIPTS),$(call stage_settings,floorplan,$(FLOORPLAN_SETTINGS)) $(shell $(LAYPNR) -version))
+	$(call refresh_stamp,$@,$(SYNTH_NETLIST) $(FLOW_SDC_FILES) $(FLOORPLAN_SCRIPTS),$(call stage_settings,floorplan,$(FLOORPLAN_SETTINGS)) $(shell $(LAYPNR) -version))
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	@mkdir -p $(RESULTS)
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(if $(FLOW_SDC_SOURCES),cp $(FLOW_SDC_SOURCES) $(RESULTS)/)
 	$(call run_orfs,floorplan,do-1_synth do-floorplan)
 
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -171,7 +176,7 @@ FASTROUTE_SCRIPT = $(or $(FASTROUTE_TCL),$(PLATFORM_DIR)/fastroute.tcl)
 RC_SCRIPT = $(or $(LAYER_PARASITICS_FILE),$(PLATFORM_DIR)/setRC.tcl)
 
 # The hook after the tree reads the flow SDC again, so it counts as an input.
-CTS_SCRIPTS = $(PRE_CTS_TCL) $(POST_CTS_TCL) $(CTS_MORE_SCRIPTS) $(LAYER_PARASITICS_FILE) $(FLOW_SDC)
+CTS_SCRIPTS = $(PRE_CTS_TCL) $(POST_CTS_TCL) $(CTS_MORE_SCRIPTS) $(LAYER_PARASITICS_FILE) $(FLOW_SDC_FILES)
 
 $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
 	$(call refresh_stamp,$@,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CTS_SCRIPTS),$(call stage_settings,cts,$(LAYOUT_SETTINGS) TOP_SMALL_ROOT_PORTS TOP_SMALL_ROOT_BUFFER TILE_ROOT_BUFFER TOP_CLOCK_PORTS TOP_CLOCK_GATE_CELL \
@@ -207,7 +212,7 @@ route: $(RESULTS)/5_route.odb
 
 # ==== Repair on the routed level: the last setup, hold and limit misses and the router's markers, as a stage of
 # its own on the routed database; the final stage starts from its result.
-ECO_SCRIPTS = $(PROJECT_ROOT)/tools/eco.tcl $(PROJECT_ROOT)/tools/hold_padding.tcl $(RC_SCRIPT) $(FLOW_SDC)
+ECO_SCRIPTS = $(PROJECT_ROOT)/tools/eco.tcl $(PROJECT_ROOT)/tools/hold_padding.tcl $(RC_SCRIPT) $(FLOW_SDC_FILES)
 
 $(STAMPS)/eco: $(RESULTS)/5_route.odb FORCE
 	$(call refresh_stamp,$@,$(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS),$(call settings_of,HOLD_SLACK_MARGIN HOLD_PADDING ROUTED_SETUP_MARGIN LAYOUT_DONT_USE MACRO_LIBS MACRO_LIBS_fast))

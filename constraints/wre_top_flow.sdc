@@ -84,19 +84,27 @@ set_input_delay {*}$shift -max 5000 -add_delay $shift_inputs
 set_input_delay {*}$shift -min 0 -add_delay $shift_inputs
 set_output_delay {*}$shift -max 5000 -add_delay $shift_outputs
 set_output_delay {*}$shift -min 0 -add_delay $shift_outputs
-# scan_en changes only in a tester period without shift edges, within 1 ns of the time of group 0's edge, as in
-# the shift mode's constraints; groups 1 to 4 sample it in the period after.
-set first [at_mean_arrival scan_clk_g0]
-set_input_delay {*}$first -max 1000 [get_ports scan_en]
-set_input_delay {*}$first -min 0 [get_ports scan_en]
+# scan_en and the scan ports count from the registers that they reach, as in the shift mode's constraints (see
+# shift_budgets.tcl); with both corners loaded, each minimum counts from the earlier arrival and each maximum from
+# the later. scan_en changes only in a tester period without shift edges, within 1 ns of the latest group's arrival;
+# groups 1 to 4 sample it in the period after. These ports have one clock each, so their delays replace those of
+# the reading before the tree: with -add_delay the timer would keep the wider of the two windows, and the minimum
+# would stay at the clock port's edge.
+source [file join [file dirname [info script]] shift_budgets.tcl]
+set scan_groups {scan_clk_g0 scan_clk_g1 scan_clk_g2 scan_clk_g3 scan_clk_g4}
+shift_input_budget scan_clk_g0 0 1000 [get_ports scan_en] {} [shift_latest_arrivals $scan_groups]
 set later_groups [get_clocks {scan_clk_g1 scan_clk_g2 scan_clk_g3 scan_clk_g4}]
 set_multicycle_path -setup 2 -from [get_ports scan_en] -to $later_groups
 set_multicycle_path -hold 1 -from [get_ports scan_en] -to $later_groups
-for {set chain 0} {$chain < 36} {incr chain} {
-    set group [expr {$chain < 32 ? $chain / 8 : 4}]
-    set chain_clock [at_mean_arrival scan_clk_g$group]
-    set_input_delay {*}$chain_clock -max 5000 -add_delay [get_ports scan_in[$chain]]
-    set_input_delay {*}$chain_clock -min 0 -add_delay [get_ports scan_in[$chain]]
-    set_output_delay {*}$chain_clock -max 5000 -add_delay [get_ports scan_out[$chain]]
-    set_output_delay {*}$chain_clock -min 0 -add_delay [get_ports scan_out[$chain]]
+for {set group 0} {$group < 5} {incr group} {
+    set first [expr {$group < 4 ? 8 * $group : 32}]
+    set last [expr {$group < 4 ? $first + 7 : 35}]
+    set scan_inputs {}
+    set scan_outputs {}
+    for {set chain $first} {$chain <= $last} {incr chain} {
+        lappend scan_inputs scan_in\[$chain\]
+        lappend scan_outputs scan_out\[$chain\]
+    }
+    shift_input_budget scan_clk_g$group 0 5000 [get_ports $scan_inputs]
+    shift_output_budget scan_clk_g$group 0 5000 [get_ports $scan_outputs]
 }

@@ -46,25 +46,34 @@ set_input_delay {*}$shift -min 0 $inputs
 set_output_delay {*}$shift -max 5000 $outputs
 set_output_delay {*}$shift -min 0 $outputs
 
-# Scan enable
-# scan_en changes only in a tester period in which no shift clock pulses, within 1 ns of the time of group 0's
-# edge. Group 0 samples it at its edge one period later, which is the default check.
-set first [at_mean_arrival scan_clk_g0]
-set_input_delay {*}$first -max 1000 [get_ports scan_en]
-set_input_delay {*}$first -min 0 [get_ports scan_en]
+# Scan enable and scan chains
+# The scan ports of groups 0 to 3 reach only the tiles' flip-flops, and scan_en reaches every group's; each budget
+# counts from the clock's arrival at the registers that the port reaches (see shift_budgets.tcl).
+source [file join [file dirname [info script]] shift_budgets.tcl]
+
+# scan_en changes only in a tester period in which no shift clock pulses, within 1 ns of the time at which group 0's
+# edge would reach the registers. The window counts from the latest arrival of any group's clock at the registers
+# that scan_en reaches, so that none of them sees less of it. Group 0 samples it at its edge one period later,
+# which is the default check.
+set scan_groups {scan_clk_g0 scan_clk_g1 scan_clk_g2 scan_clk_g3 scan_clk_g4}
+shift_input_budget scan_clk_g0 0 1000 [get_ports scan_en] {} [shift_latest_arrivals $scan_groups]
 set later_groups [get_clocks {scan_clk_g1 scan_clk_g2 scan_clk_g3 scan_clk_g4}]
 # Check setup at the edge of groups 1 to 4 in the period after the change, since they do not pulse in its own.
 set_multicycle_path -setup 2 -from [get_ports scan_en] -to $later_groups
 # Check hold at their last edge before the change, one period earlier; the netlist simulation asserts the protocol.
 set_multicycle_path -hold 1 -from [get_ports scan_en] -to $later_groups
 
-# Scan chains
-# Chains 4t to 4t+3 belong to tile t and its group t/2, chains 32 to 35 to the top's group 4.
-for {set chain 0} {$chain < 36} {incr chain} {
-    set group [expr {$chain < 32 ? $chain / 8 : 4}]
-    set chain_clock [at_mean_arrival scan_clk_g$group]
-    set_input_delay {*}$chain_clock -max 5000 [get_ports scan_in[$chain]]
-    set_input_delay {*}$chain_clock -min 0 [get_ports scan_in[$chain]]
-    set_output_delay {*}$chain_clock -max 5000 [get_ports scan_out[$chain]]
-    set_output_delay {*}$chain_clock -min 0 [get_ports scan_out[$chain]]
+# Chains 4t to 4t+3 belong to tile t and its group t/2, chains 32 to 35 to the top's group 4. Each chain's tester
+# data has half the period, counted from its group's registers.
+for {set group 0} {$group < 5} {incr group} {
+    set first [expr {$group < 4 ? 8 * $group : 32}]
+    set last [expr {$group < 4 ? $first + 7 : 35}]
+    set scan_inputs {}
+    set scan_outputs {}
+    for {set chain $first} {$chain <= $last} {incr chain} {
+        lappend scan_inputs scan_in\[$chain\]
+        lappend scan_outputs scan_out\[$chain\]
+    }
+    shift_input_budget scan_clk_g$group 0 5000 [get_ports $scan_inputs]
+    shift_output_budget scan_clk_g$group 0 5000 [get_ports $scan_outputs]
 }

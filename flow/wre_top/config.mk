@@ -9,6 +9,8 @@ export VERILOG_FILES = $(PROJECT_ROOT)/rtl/wre_pkg.sv \
     $(filter-out $(PROJECT_ROOT)/rtl/wre_pkg.sv $(TILE_SOURCES),$(sort $(wildcard $(PROJECT_ROOT)/rtl/wre_*.sv)))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/wre_top_flow.sdc
 export FLOW_SDC = $(SDC_FILE)
+# The shift-mode port budgets that the SDC sources
+FLOW_SDC_SOURCES = $(PROJECT_ROOT)/constraints/shift_budgets.tcl
 
 # Cells
 # The AHB reset synchronizer asserts asynchronously, so the top keeps the flip-flop with set and reset.

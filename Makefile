@@ -148,6 +148,11 @@ test-measure:
 	@grep -q "^FAIL.*clock gate" $(BUILD_DIR)/measure_bad_icg.txt
 	@! python3 scripts/measure_power.py --idle tests/cases/measure_power_idle_high.rpt --full tests/cases/measure_power_full.rpt >$(BUILD_DIR)/measure_bad_power.txt
 	@grep -q "^FAIL.*idle" $(BUILD_DIR)/measure_bad_power.txt
+	@! python3 scripts/power_breakdown.py --report tests/cases/power_breakdown_small.json --instances tests/cases/power_breakdown_unparsed.tsv --netlist tests/cases/power_breakdown_small.v >$(BUILD_DIR)/power_breakdown_bad.txt
+	@grep -q "^FAIL.*cannot parse the row" $(BUILD_DIR)/power_breakdown_bad.txt
+	@! python3 scripts/tile_power.py tests/cases/tile_power_no_figure.json $(BUILD_DIR)/tile_power_bad.toml >$(BUILD_DIR)/tile_power_bad.txt
+	@grep -q "^tile_power: FAIL.*no positive power_mw" $(BUILD_DIR)/tile_power_bad.txt
+	@test ! -e $(BUILD_DIR)/tile_power_bad.toml
 	@echo "test-measure: PASS, every bad input was rejected"
 
 include tools/equivalence.mk

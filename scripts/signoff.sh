@@ -28,10 +28,11 @@ signoff_level() {
     local level=$1
     local jobs=$2
     local variant_jobs=$3
+    shift 3
     step "$level" signoff run signoff/$level.toml -j "$jobs" --record &
     local whole=$!
     step "$level-shift" signoff run signoff/$level.toml -j "$variant_jobs" --only power,ir \
-        --out "$BUILD_DIR/signoff/$level-shift" -D variant=-shift -D run=test=shift -D window=shift -D power_mode=shift
+        --out "$BUILD_DIR/signoff/$level-shift" -D variant=-shift -D run=test=shift -D window=shift -D power_mode=shift "$@"
     step "$level-idle" signoff run signoff/$level.toml -j "$variant_jobs" --only power \
         --out "$BUILD_DIR/signoff/$level-idle" -D variant=-idle -D run=test=idle -D window=idle
     wait $whole
@@ -56,7 +57,11 @@ step check-top make check-top BUILD_DIR="$BUILD_DIR"
 ) &
 own_checks=$!
 wait $tile_signoff
-signoff_level wre_top 10 4
+
+# The top's shift variant counts each tile at the power of the tile's own shift run.
+tile_shift_power="$BUILD_DIR/signoff-settings/wre_top-shift.tile-power.toml"
+step tile-shift-power python3 scripts/tile_power.py "$BUILD_DIR/signoff/wre_tile-shift/report.json" "$tile_shift_power"
+signoff_level wre_top 10 4 -D tile_power="$tile_shift_power"
 wait $own_checks
 
 # Idle standard-cell power of the whole engine: the top's cells and eight tiles', each from its own run
@@ -71,7 +76,7 @@ step idle-power python3 scripts/measure_power.py \
 
 # Every step must have passed; one without a result did not run.
 failed=()
-for name in tile check-tile top check-top wre_tile wre_tile-shift wre_tile-idle wre_top wre_top-shift wre_top-idle \
+for name in tile check-tile top check-top wre_tile wre_tile-shift wre_tile-idle tile-shift-power wre_top wre_top-shift wre_top-idle \
     measure-tile measure-top flat-timing netlist-simulations equivalence idle-power; do
     if [ "$(cat "$results/$name" 2>/dev/null)" != passed ]; then
         failed+=("$name")

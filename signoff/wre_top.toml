@@ -1,16 +1,19 @@
 # Katoomba-WRE top: sign-off configuration
-include = ["signoff/wre_top.limits.toml", "signoff/wre_top.sources.toml"]
+include = ["signoff/wre_top.limits.toml", "signoff/wre_top.sources.toml", "$tile_power"]
 design = "designs/wre_top.json"
 patience = 4
 name = "wre_top$variant"
 # The five shift clocks come from one tester at one period, each group's edge 2 ns after the previous one.
 related_clocks = [["scan_clk_g0", "scan_clk_g1", "scan_clk_g2", "scan_clk_g3", "scan_clk_g4"]]
 
-# Power and drop run on the sustained workload; a variant each gives them for shift and for idle:
+# Power and drop run on the sustained workload; a variant each gives them for shift and for idle. The shift variant
+# counts each tile at the power of the tile's shift run, from settings that scripts/tile_power.py writes:
 #   signoff run signoff/wre_top.toml --only power,ir -D variant=-shift -D run=test=shift -D window=shift -D power_mode=shift
+#       -D tile_power=build/signoff-settings/wre_top-shift.tile-power.toml
 #   signoff run signoff/wre_top.toml --only power -D variant=-idle -D run=test=idle -D window=idle
 [vars]
 variant = ""
+tile_power = "signoff/wre_top.tile-power.toml"
 run = "test=workload"
 window = "steady"
 power_mode = "func"

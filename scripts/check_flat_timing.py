@@ -18,6 +18,7 @@ EXPECTED_PARTS = {
 }
 SRAM_CLOCKS = {"func": ["clk"], "shift": ["scan_clk_g4"]}
 CROSSINGS = [(check, side) for check in ("setup", "hold") for side in ("into", "out of")]
+SCAN_PORTS = ("scan_en", "scan_in", "scan_out")
 
 NUMBER = r"(-?[0-9]+(?:\.[0-9]+)?)"
 PATTERNS = {
@@ -33,8 +34,10 @@ PATTERNS = {
     "combined": re.compile(rf"^clock (\S+) with SRAM: ([0-9]+) pins, skew {NUMBER} ps$"),
     "crossing": re.compile(rf"^crossing (setup|hold) (into|out of) tiles: worst slack {NUMBER} ps, from (\S+) to (\S+)$"),
     "no_path": re.compile(r"^crossing (setup|hold) (into|out of) tiles: no path$"),
+    "ports": re.compile(rf"^ports (scan_en|scan_in|scan_out) (setup|hold): worst slack {NUMBER} ps, from (\S+) to (\S+)$"),
+    "no_port_path": re.compile(r"^ports (scan_en|scan_in|scan_out) (setup|hold): no path$"),
 }
-PREFIXES = ("flat timing:", "top:", "tiles:", "setup:", "hold:", "clock ", "crossing ")
+PREFIXES = ("flat timing:", "top:", "tiles:", "setup:", "hold:", "clock ", "crossing ", "ports ")
 
 
 class Result:
@@ -54,7 +57,7 @@ class Result:
 
 def parse(lines):
     """Summary lines of one report, from its header to the first path report, as a dict."""
-    found = {"spread": {}, "derated": {}, "offset": {}, "combined": {}, "slack": {}, "crossing": {}, "unparsed": []}
+    found = {"spread": {}, "derated": {}, "offset": {}, "combined": {}, "slack": {}, "crossing": {}, "ports": {}, "unparsed": []}
     started = False
     for line in lines:
         line = line.rstrip()
@@ -94,6 +97,10 @@ def parse(lines):
             found["crossing"][values[0], values[1]] = (float(values[2]), values[3], values[4])
         elif kind == "no_path":
             found["crossing"][values[0], values[1]] = None
+        elif kind == "ports":
+            found["ports"][values[0], values[1]] = (float(values[2]), values[3], values[4])
+        elif kind == "no_port_path":
+            found["ports"][values[0], values[1]] = None
         else:
             found["unparsed"].append(line)
     return found
@@ -203,6 +210,21 @@ def check_report(mode, corner, path, limit, result):
             continue
         slack, start, end = path_found
         result.verdict(slack >= 0, label, f"crossing {check} {side} tiles worst slack {slack:.1f} ps, from {start} to {end}")
+
+    # Scan ports, timed in shift mode
+    if mode != "shift":
+        return
+    for port in SCAN_PORTS:
+        for check in ("setup", "hold"):
+            if (port, check) not in found["ports"]:
+                result.verdict(False, label, f"missing section: ports {port} {check}")
+                continue
+            path_found = found["ports"][port, check]
+            if path_found is None:
+                result.verdict(False, label, f"ports {port} {check}: no path found, so the port is untimed")
+                continue
+            slack, start, end = path_found
+            result.verdict(slack >= 0, label, f"{port} {check} worst slack {slack:.1f} ps, from {start} to {end}")
 
 
 def main():

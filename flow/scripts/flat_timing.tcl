@@ -138,6 +138,23 @@ foreach {check delay} {setup max hold min} {
     }
 }
 
+# Scan ports in shift mode
+if {$::env(MODE) eq "shift"} {
+    foreach {check delay} {setup max hold min} {
+        foreach {name direction} {scan_en from scan_in from scan_out to} {
+            set label "ports $name $check"
+            set ends [find_timing_paths -$direction [get_ports $name*] -path_delay $delay -sort_by_slack -group_path_count 1]
+            if {![llength $ends]} {
+                puts "$label: no path"
+                continue
+            }
+            set worst [lindex $ends 0]
+            puts [format "%s: worst slack %.1f ps, from %s to %s" $label [get_property $worst slack] \
+                [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+        }
+    }
+}
+
 # Path reports
 foreach {check delay} {setup max hold min} {
     puts "\n==== Worst $check paths"

@@ -24,6 +24,14 @@ proc sequential_master {name} {
                   || [string match DLL* $name] || [string match DHL* $name]}]
 }
 
+# Ports behind the chain being counted, by bus
+proc note_ports {net} {
+    foreach bterm [$net getBTerms] {
+        set bus [regsub {\[[0-9]+\]$} [$bterm getName] {[*]}]
+        if {[lsearch $::chain_ports $bus] < 0} { lappend ::chain_ports $bus }
+    }
+}
+
 # Start classes behind one driving pin, followed back through combinational cells (and other hold buffers)
 proc start_classes {iterm depth} {
     global trace_depth
@@ -49,6 +57,7 @@ proc start_classes {iterm depth} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
             set classes [expr {[llength [$net getBTerms]] > 0 ? "port" : "none"}]
+            note_ports $net
         } else {
             set classes [start_classes $driver [expr {$depth + 1}]]
         }
@@ -99,6 +108,7 @@ set total 0
 set total_area 0.0
 set chains 0
 array set by_key {}
+array set by_port {}
 foreach inst [$block getInsts] {
     if {![is_hold $inst]} continue
     incr total
@@ -112,7 +122,13 @@ foreach inst [$block getInsts] {
     set driver [[$input getNet] getFirstOutput]
     if {$driver ne "NULL" && [is_hold [$driver getInst]]} continue
     incr chains
-    set start [expr {$driver eq "NULL" ? "port" : [join [lsort [start_classes $driver 0]] +]}]
+    set ::chain_ports {}
+    if {$driver eq "NULL"} {
+        set start port
+        note_ports [$input getNet]
+    } else {
+        set start [join [lsort [start_classes $driver 0]] +]
+    }
 
     # Walk the chain, counting its buffers and gathering its endpoints.
     set count 0
@@ -148,6 +164,15 @@ foreach inst [$block getInsts] {
     }
     lassign $by_key($key) c a n
     set by_key($key) [list [expr {$c + $count}] [expr {$a + $area}] [expr {$n + 1}]]
+
+    # Chains behind ports, counted with each port bus that they start from
+    foreach bus $::chain_ports {
+        if {![info exists by_port($bus)]} {
+            set by_port($bus) [list 0 0.0 0]
+        }
+        lassign $by_port($bus) c a n
+        set by_port($bus) [list [expr {$c + $count}] [expr {$a + $area}] [expr {$n + 1}]]
+    }
 }
 
 set rows {}
@@ -160,6 +185,17 @@ puts $out [format "%-44s %7s %8s %7s %7s" "start -> endpoints" cells um2 share c
 foreach row [lsort -real -decreasing -index 2 $rows] {
     lassign $row key count area n
     puts $out [format "%-44s %7d %8.1f %6.1f%% %7d" $key $count $area [expr {$total_area > 0 ? 100.0 * $area / $total_area : 0.0}] $n]
+}
+set rows {}
+foreach bus [array names by_port] {
+    lappend rows [concat [list $bus] $by_port($bus)]
+}
+puts $out ""
+puts $out "chains that start at a port, by the ports behind them (a chain behind several counts with each)"
+puts $out [format "%-44s %7s %8s %7s" "port" cells um2 chains]
+foreach row [lsort -real -decreasing -index 2 $rows] {
+    lassign $row bus count area n
+    puts $out [format "%-44s %7d %8.1f %7d" $bus $count $area $n]
 }
 close $out
 puts "Hold buffers: $total cells, [format %.1f $total_area] um2, $chains chains, itemized in $::env(REPORT_FILE)"

@@ -116,6 +116,11 @@ flat-timing-test:
 	    || { echo "test-flat-timing: FAIL, the report with 150 ps of skew failed on more than its skew"; exit 1; }
 	@grep -q "^FAIL  func slow: missing" $(FLAT_TEST_DIR)/missing_section.txt \
 	    || { echo "test-flat-timing: FAIL, the missing section was not rejected"; exit 1; }
-	@echo "test-flat-timing: PASS, both bad reports were rejected"
+	@echo "flat timing check on tests/cases/flat_timing_scan_in_hold.rpt, which it must reject"
+	@if $(FLAT_CHECK) --report shift:fast=tests/cases/flat_timing_scan_in_hold.rpt >$(FLAT_TEST_DIR)/scan_in_hold.txt; then \
+	    cat $(FLAT_TEST_DIR)/scan_in_hold.txt; echo "test-flat-timing: FAIL, flat_timing_scan_in_hold.rpt passed"; exit 1; fi
+	@grep -q "^FAIL  shift fast: scan_in hold worst slack -12.0 ps" $(FLAT_TEST_DIR)/scan_in_hold.txt \
+	    || { echo "test-flat-timing: FAIL, the missed scan input hold was not rejected"; exit 1; }
+	@echo "test-flat-timing: PASS, the three bad reports were rejected"
 
 endif

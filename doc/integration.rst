@@ -86,13 +86,12 @@ level, corner, mode, source commit and SHA-256 checksum. The platform has one se
 level serves the slow, typical and fast corners.
 
 The tile's models were checked against flat timing of the top with the tile's netlist and SPEF, on the 50 worst pins
-of each class (runs, R14). Paths out of the tile read 0.5 to 1.7 ps pessimistic on the models, setup and hold into
-the tile within -11.4 to +2.0 ps, of which up to 7 ps is the two timers' reading of one cell. One difference is not
-the models': for a clock that reaches only the tiles, such as the shift clocks of groups 0 to 3, the constraints'
-``at_mean_arrival`` helper counts the port budgets from the clock's edge at the port on the models and from the
-tiles' registers in flat timing, 296 to 398 ps later at SS in the released layout, depending on the group (runs,
-R19). Scan ports of those groups therefore read tighter on hold through the models than flat (about 280 ps in runs,
-R14), and hold repair at the top pads them.
+of each class (runs, R14). Paths out of the tile read 0.5 to 1.7 ps pessimistic on the models, setup and hold into the
+tile within -11.4 to +2.0 ps, of which up to 7 ps is the two timers' reading of one cell. For a clock that reaches
+only the tiles, such as the shift clocks of groups 0 to 3, the sign-off helper ``at_mean_arrival`` finds no register
+of the top and would count the port budgets from the clock's edge at the port. The shift constraints therefore count
+those ports from the tiles' registers: the arrival at the tiles' clock pins plus the internal latency that the views
+give, which is what flat timing reads from the tiles' registers (``constraints/shift_budgets.tcl``; runs, R23 to R27).
 
 The SDC in ``final/`` is the constraint set that the layout ended with, which times functional and shift paths
 together for repair. Time the engine by mode with the two mode files of the repository.
@@ -497,7 +496,8 @@ Test protocol
 The tester runs at 10 ns a period, and each period starts at the time of group 0's rising edge. In a shift or a
 capture period the clock of each group ``g`` rises once, ``2g`` ns after the period's start, and stays high for 5 ns.
 A quiet period has no edge. ``scan_en`` is high for a whole shift period, low for a whole capture period, and
-changes only in a quiet period, 0 to 1 ns after its start.
+changes only in a quiet period, within 1 ns. The shift constraints place that nanosecond after the latest group's
+clock reaches its registers, about 0.52 ns after the period's start at SS.
 
 1. Reset the engine in functional mode, with ``clk`` and ``hclk`` running.
 2. Stop ``clk`` and ``hclk`` low, with the scan clocks low, and set ``test_mode`` high. It stays high through shift
@@ -517,7 +517,8 @@ changes only in a quiet period, 0 to 1 ns after its start.
 in each tile. The five groups leave no window without an edge longer than 2 ns, so a change in a shift or capture
 period would have to reach the tiles of the next group within about 1 ns, which the tree cannot do. In a quiet
 period the change has at least 9 ns to group 0 and ``2g`` ns more to group ``g``. The constraints of the shift mode
-time ``scan_en`` from 1 ns after group 0's edge, to group 0's edge of the next period and, as a multicycle path of
+count ``scan_en``'s 1 ns from the latest arrival of any group's clock at the registers that it reaches (group 4's,
+about 0.52 ns after its edge at SS), and time it to group 0's edge of the next period and, as a multicycle path of
 two periods, to the edges of groups 1 to 4 in the next period. Hold is checked against the last edge of each group
 before the change. Inside the tile, ``scan_en`` has half the period from its pin, like the tile's other inputs.
 

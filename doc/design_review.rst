@@ -257,3 +257,108 @@ The review also checked these and found them sound: the field widths of the form
 against 32 x 128 x 2 vectors, the tile's 501 pins on one 75 um edge, the same-tile result distance of 3 cycles
 against the limit of 4, the scan flip-flop shares (a tile pair about 20%, the top about 18%), the port budgets of 45%
 and 40%, and the cell counts against the sign-off command's capacity.
+
+Power recovery
+--------------
+
+The plan of the first power-recovery attempt (Katoomba-WRE power recovery, changes P1 to P4) had an independent
+reading against the specification before its RTL was written, on the same terms as A1: enable timing behind the root
+gates, the scan and test enables of the new gates, the idle wake-up and the skew across the hierarchy. Its rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 25 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - P-R1
+     - P2's BIST gate enabled by ``bist_active`` or the core's reset misses the start: ``bist_start`` is high for one
+       cycle while ``bist_active`` is still 0, so BIST never starts and ``ld_ready`` stays low. With a start, the
+       cycle after the done strobe is gated too, so ``bist_done`` stays high and the crossing toggles on every
+       cycle of the root gate.
+     - blocking
+     - The enable is ``bist_start``, ``bist_active``, ``bist_done`` or the core's reset. Between runs every BIST
+       register then holds its value, since the error inputs are 0 without a check strobe. The tile stages of the BIST
+       path stay ungated.
+     - locked bench test=bist and test=gating; netlist BIST simulation
+     - in the attempt's RTL; the bench passes on it (runs, R29)
+   * - P-R2
+     - The tile's tree hooks assume one clock gate: the hook before the tree moves the driver of every gate's clock
+       beside the gate, which would pull the root gate to a slot, and the hook after it puts a BUFx16f behind every
+       gate.
+     - serious
+     - Only a driver that is not itself a gate is moved, and only the root gate (``TILE_ROOT_GATE``) gets the large
+       buffer.
+     - the tile's tree log; clock reports of the tile
+     - in the attempt's flow (runs, R29)
+   * - P-R3
+     - A slot gate adds a stage behind the tile's root gate. If the tree grows by the gate's delay, the root gate's
+       enable, which comes from a port with +39.6 ps, loses that margin; a slot's 32 flip-flops span all bit slices.
+     - serious
+     - Every gate of the tile becomes the super-low-threshold ICGx1 after the tree, with 24 ps less enable setup, and
+       the tree builder buffers each slot's branch. The root gate's enable slack and the two worst path groups are
+       recorded.
+     - tile flow report (the root gate's enable, window paths, hold); tile sign-off slack; flat timing
+     - measured in the attempt (runs, R29)
+   * - P-R4
+     - The plan's low estimates add up to 3.70 mW, 90.5% of the figure, and P1's high estimate leaves out the slot
+       gates' own nets and the trunk to them, which toggle on every clocked cycle. P2's 0.6 mW counts the BIST path's
+       tile stages, which are not in the BIST unit (about 0.35 mW in the unit).
+     - serious
+     - Measure each attempt at sign-off; commit a reserve only on that measurement.
+     - ``scripts/measure_power.py`` on the sustained workload before and after
+     - open
+   * - P-R5
+     - P4 judged at the tree stage: the routing stage's estimate overstates clock delays by 6 to 8%, and small
+       padding cells track the registers' buffers less well between SS and FF (12 to 20 ps on 300 ps of padding),
+       against +3.8 ps of hold at FF and 58.7 ps of clock slew.
+     - serious
+     - Judge P4 after routing, in flat timing at SS and FF, hold first, and resize padding in a hook after the tree
+       rather than change the tree's buffer list.
+     - flat timing; clock reports; top sign-off hold; hold-buffer report
+     - open; P4 is not in the first attempt
+   * - P-R6
+     - P2 does not name its registers: 120 of the 247 BIST registers are tile stages at eight places on the die, which
+       one gate cannot serve.
+     - minor
+     - The gate serves the BIST unit's own registers alone.
+     - power breakdown of the attempt
+     - in the attempt's RTL (runs, R29)
+   * - P-R7
+     - A mutant that holds a new enable high changes no output, and the control mutants leave room for two or three
+       more survivors at each level.
+     - minor
+     - The window's next state drops its hold term, which the slot gate now carries, so a slot enable held high
+       clears the slot and the bench sees it. The other enables are small local terms. Mutants run at both levels
+       with three seeds before release.
+     - sign-off mutants at both levels
+     - hold term dropped in the attempt's RTL; mutants not yet run
+   * - P-R8
+     - Nothing in the plan shows that each change keeps every register's value at every cycle: the reference model is
+       port-level, and equivalence after layout compares the netlist with the new RTL.
+     - minor
+     - Prove each changed module sequentially equivalent to its release-1.2 RTL, clock gates read as enables.
+     - a proof run recorded in the runs
+     - open
+   * - P-R9
+     - At placement there is no clock tree, so the tree's share of each change does not show there.
+     - minor
+     - Judge the clock changes after the tree or after routing; placement serves only for the registers' clock pins.
+     - power after routing
+     - taken: the attempt is judged after routing (runs, R29)
+   * - P-R10
+     - The design specification and the interface say that the tile has one clock gate ahead of every register.
+     - minor
+     - Update them with P1, with the capture rule for the slot gates.
+     - the documents
+     - open until a release takes P1
+
+The reading found the slot enables complete and exact (all six write enables of a slot low give the entry its own
+value), sourced from registers only (the lanes' ``window_enable`` and the fetch unit's delayed registers, with about
++300 ps at the slot gates), free of any path from a gated entry back to an enable, and unchanged in scan capture and
+wake-up. It found P3 exact, and skew, idle power, IR, SLVT share, hold-buffer area and scan shares not at risk from
+P1 to P3.

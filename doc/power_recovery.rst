@@ -1,0 +1,113 @@
+Katoomba-WRE power recovery
+===========================
+
+The engine's full-load standard-cell power is the top's cells plus eight tiles on the sustained workload, as
+``scripts/measure_power.py`` counts it from the sign-off power runs. Release 1.3 must bring it to at most 90% of
+release 1.2's with every target of release 1.2 kept. The SRAMs' 4 mW each is outside the figure. This note gives the
+breakdown that the changes start from and the changes of the first attempt, for review before the RTL changes.
+
+Breakdown
+---------
+
+The breakdown comes from ``scripts/power_breakdown.py`` on the sign-off power runs of release run R22 (the tile's
+layout is unchanged in release 1.2, and the top's differs only in its hold buffers). The script traces the clock
+network from the clock ports through buffers, inverters, muxes and clock gates, and fails unless its rows add up to
+the run's total.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Tile (mW)
+     - Top (mW)
+     - Engine (mW)
+   * - Clock tree buffers, muxes and gates
+     - 0.264
+     - 8.614
+     - 10.72
+   * - Registers, clock pins included
+     - 0.990
+     - 4.725
+     - 12.64
+   * - Logic
+     - 0.405
+     - 3.854
+     - 7.09
+   * - Repair buffers (setup, slew, ports, hold)
+     - 0.476
+     - 4.515
+     - 8.32
+   * - Total
+     - 2.136
+     - 21.709
+     - 38.80
+   * - Of which leakage (RVT, LVT, SLVT shares)
+     - 0.0071 (49%, 2%, 49%)
+     - 0.1445 (3%, 5%, 92%)
+     - 0.201
+
+Leakage is under 1% of either level at the typical corner, so threshold-voltage recovery gains little at full load.
+The clock network and the registers' clock pins are most of the rest. In the sustained workload the tiles' root gate
+is open in 14.2% of cycles and the top's in 92.3%.
+
+- Tile: the window's 1,024 entries take 0.288 mW, of which 0.240 mW is clock-pin power, while a slot is written in
+  16.3% of the cycles in which the tile is clocked (10.1% to 22.4% by slot).
+- Top: 5.18 mW of tree lies behind the root gate, and 1.79 mW in the two ungated trees (after the core clock mux, and
+  from the clock port to the tiles' clock pins), which are mostly delay padding to match the gated tree's latency.
+  803 of the 932 registers on the root gate's branch without a gate of their own change in under 1% of cycles; the
+  247 BIST registers never change in the workload (0.69 mW with their leaf buffers).
+- Top: the load unit's write data reaches the pins of all 16 banks of a tile group's copy, through 3,082 repair
+  buffers (2.37 mW), while a beat writes one group.
+
+Changes of the first attempt
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 45 20 20
+
+   * - ID
+     - Level
+     - Change
+     - Estimate (engine)
+     - Risk
+   * - P1
+     - tile
+     - A clock gate for each of the window's 32 slots, behind the tile's root gate. Its enable is the OR of the slot's
+       write enables, which come from the lanes' ``window_enable`` registers and from the fetch decode of
+       ``u_fetch``'s delayed registers, early in the cycle. The entry's next state is unchanged, so a gated slot
+       holds exactly what it held. The gate's test enable is ``scan_en``, as the root gate's.
+     - 1.6 to 2.1 mW
+     - the enable's setup at a gate that sees the clock earlier than the registers; 32 more gated branches to
+       balance in the tile's tree
+   * - P2
+     - top
+     - A clock gate for the BIST unit's registers, enabled by ``bist_active`` or the core's reset, with ``scan_en``
+       on its test enable. The registers are written only while BIST runs.
+     - 0.6 mW
+     - the first cycle of a BIST start must reach the registers: the enable must be high in the cycle that loads
+       them
+   * - P3
+     - top
+     - Crossbar half-stage select isolation: the one-hot select of a tile's bank is held at zero when the stage does
+       not load, so the select mux stops toggling.
+     - 0.2 to 0.35 mW
+     - none on timing (the load enable is early)
+   * - P4
+     - top
+     - Tree: the delay padding of the ungated trees and of the gated tree's balancing built from smaller cells
+       (the tree builder's list gets the small buffers), judged at the tree stage against the skew limit.
+     - 1.3 to 1.7 mW
+     - skew across the hierarchy (120 ps) and clock slew (60 ps); hold where the padding cells track the
+       registers' buffers less well across corners
+
+Further candidates, held in reserve: gates for the quiet control registers of the scheduler, crossbar, vector store
+and load unit (about 0.6 mW), isolation of the load unit's write data by destination group (0.8 to 1.5 mW, with
+routing and SRAM setup to check), input isolation of the readback skid buffers (0.15 to 0.2 mW), and a higher
+threshold voltage for the top's clock tree (about 1 mW, against 5% derates on a 14 ps setup margin).
+
+Each change is checked before it is judged: the locked testbench at both levels, equivalence of the final netlists
+with the new RTL, the chain flush and BIST on the netlists (every new gate on ``scan_en``), the idle ratio, and the
+reference model, which sees none of these changes because none alters a register's value at any cycle. Each attempt
+is judged first at placement with the flow's power report on the same activity, then routed and signed off, and
+recorded in the runs.

@@ -87,10 +87,13 @@ def read_instances(path):
             power = [float(fields[index[column]]) for column in COLUMNS[2:]]
         except ValueError:
             raise InputError(f"{path}:{number}: cannot parse the power figures of {instance}")
-        if not all(math.isfinite(value) and value >= 0.0 for value in power):
-            raise InputError(f"{path}:{number}: the power of {instance} is negative or not finite")
+        # Liberty's internal energy can be negative on an arc, so a part may be too; switching, leakage and the
+        # total may not.
+        if not all(math.isfinite(value) for value in power) or min(power[1:]) < 0.0:
+            raise InputError(f"{path}:{number}: the power of {instance} is not finite, or a part other than internal "
+                             f"power is negative")
         internal, switching, leakage, total = power
-        if abs(internal + switching + leakage - total) > 1e-6 * total + 1e-15:
+        if abs(internal + switching + leakage - total) > 1e-6 * abs(total) + 1e-15:
             raise InputError(f"{path}:{number}: the parts of {instance} do not add up to its total")
         if instance in rows:
             raise InputError(f"{path}:{number}: {instance} is listed twice")

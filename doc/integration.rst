@@ -412,8 +412,8 @@ redistribution layer is yours to budget.
 
 The top's M5 straps at 2.7 um bring its drop to 1.07% in the project's own analysis of the routed top of run R18b, whose
 grid the released layout keeps (runs, R18). Sign-off reads 1.07% on VDD and 1.11% on VSS for the released top at
-200.3 mW, 0.85% and 0.78% in shift at 185.9 mW, and 0.07% for the tile (release run R22). At 1.25 times the sustained
-workload the two levels' drops add to 1.48% against 3%.
+200.4 mW, 0.87% and 0.79% in shift at 195.3 mW with each tile at its own shift run's power, and 0.07% for the tile
+(release run R28). At 1.25 times the sustained workload, the heavier, the two levels' drops add to 1.48% against 3%.
 
 Power analysis
 ~~~~~~~~~~~~~~
@@ -423,8 +423,8 @@ energy on each clock edge, which would be added to the 4 mW. ``make macro-views`
 without it in ``build/macros/``, with pins and timing unchanged. Use those copies. The standard-cell power of the
 tile and the top comes from their power runs, with activity from the testbench's sustained workload, idle and shift
 runs. Idle standard-cell power, with the core clock running and no job, must stay within 15% of full-load power.
-For the released layout the engine's standard cells draw 38.79 mW at full load and 2.357 mW idle, 6.1% (release run
-R22); the top's macros, its 40 SRAMs at 4 mW each and its eight tiles, add 178.6 mW at full load. The SRAM figures
+For the released layout the engine's standard cells draw 38.93 mW at full load and 2.352 mW idle, 6.0% (release run
+R28); the top's macros, its 40 SRAMs at 4 mW each and its eight tiles, add 178.5 mW at full load. The SRAM figures
 rest on the typical-only SRAM views and are estimates.
 
 Test

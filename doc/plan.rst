@@ -313,7 +313,7 @@ Behind the root gate the other clock gates of the top are clocked about 215 ps a
 from which the port budgets count. With the regular-threshold gate and its 67 ps of enable setup, the path from
 ``ld_valid`` into the load unit's beat gate missed setup at SS by 11.3 ps (run R19). Every clock gate of the top is
 therefore the super-low-threshold ICGx1, whose enable setup is 24 ps shorter. In the released top the 45 clock gate
-enables have a worst setup slack of +23.0 ps at SS in the flow's final report (run R21e; +18.7 ps in R19b).
+enables have a worst setup slack of +20.9 ps at SS in the flow's final report (run R25; +23.0 ps in R21e).
 
 The top's clock tree balances the tiles' clock pins, which carry each tile's own insertion delay, against the top's
 registers, because core clock skew must stay within 120 ps across the hierarchy, between any two registers of the
@@ -336,8 +336,9 @@ global-route estimate prices the tree's nets, which are routed at a wider spacin
 the routing stage's repair scales clock delays by 0.937 (run R21b). And the router's hold repair pads, besides the
 ends that miss the margin, every end that meets it narrowly: it had inserted 5,728 buffers for 86 ends. Without that
 padding, with a hold margin of 6 ps, hold buffers are 1,546 cells and 124.0 um2, 1.80% of the top's 6,871.8 um2 of
-standard cells, against the 7% target (run R21e). ``make report-hold-buffers`` itemizes them by start and endpoint:
-a fifth each from ports to registers, from tiles to SRAM inputs and on scan links.
+standard cells, against the 7% target (run R21e). With the shift budgets counted from the registers that each scan
+port reaches, the 110 behind the scan inputs fell to 5, and the released top has 1,279 cells, 1.44% (run R25).
+``make report-hold-buffers`` itemizes them by start and endpoint and by the port buses behind them.
 
 =======================================  ==================  ==================================================
 Clock path at SS                         Insertion (ps)      Source
@@ -373,7 +374,7 @@ the slew at its root buffer to 86.4 ps at SS (run R18). Before the tree is built
 placed at the row place nearest its port, and after it so is the tree's root buffer. Placed by wire length alone, the
 AHB clock mux stood 11 um aside from the end of the ports' channel and read 63.9 ps at its input (run R19), and the root
 buffer behind ``scan_clk_g4``, 7 um aside, read 60.7 ps (run R21d). In the released top the worst clock-network slew
-at SS is 58.7 ps, at the AHB clock's root buffer, and 58.0 ps in shift mode, with no pin over 60 ps (run R21e).
+at SS is 58.2 ps, at the AHB clock mux's input, and 57.5 ps in shift mode, with no pin over 60 ps (release run R28).
 
 Resets
 ~~~~~~
@@ -609,8 +610,8 @@ lay beyond the row's end, so the 18 nm rails, about 28 ohms a micron together, c
 (run R17a). The layout has many such row ends beside the 40 macros, because the tile's strap pitch takes no account
 of the macros' positions. The M5 straps at 2.7 um brought the drop of that database to 1.19% in the project's own
 analysis (run R17a), and the routed top of run R18b, whose grid the released top keeps, reads 1.07% in the same
-analysis (run R18). Sign-off reads the released top's drop at 1.07% on VDD and 1.11% on VSS at 200.3 mW, and 0.85%
-and 0.78% in shift at 185.9 mW (release run R22).
+analysis (run R18). Sign-off reads the released top's drop at 1.07% on VDD and 1.11% on VSS at 200.4 mW, and 0.87%
+and 0.79% in shift at 195.3 mW, each tile counted at its shift power (release run R28).
 
 The split is checked separately for the sustained workload (activity from test=workload) and for shift (activity from
 the shift simulation). Each SRAM counts 4 mW, 160 mW for the 40 SRAMs. The SRAM views also charge a placeholder
@@ -694,5 +695,5 @@ top's root gate closes 9 cycles after the core's last activity and stops the top
 SRAM clock pins (see "Clock structure"). What remains clocked while idle is the free part of the core tree up to the
 root gate and the tiles' root gates, the few registers listed there, and the AHB side. The figure is measured by
 two power runs, with activity from test=idle and from test=workload. The SRAMs' 4 mW each is outside this target.
-In the release run (R22) the engine's standard cells draw 38.79 mW at full load and 2.357 mW idle (6.1%), the top's
-cells 21.71 and 2.26 mW of that; the top's macros, its 40 SRAMs and eight tiles, add 178.6 mW at full load.
+In the release run (R28) the engine's standard cells draw 38.93 mW at full load and 2.352 mW idle (6.0%), the top's
+cells 21.84 and 2.25 mW of that; the top's macros, its 40 SRAMs and eight tiles, add 178.5 mW at full load.

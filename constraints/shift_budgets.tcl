@@ -4,7 +4,7 @@
 # counts from the clock port's edge. These procedures count such ports from the tiles' registers instead: the
 # timer's latency to each tile's clock pin plus the internal latency of the tile's timing view, midway between the
 # earliest early and the latest late arrival. Where the clock reaches registers of this level, the helper's own
-# reference register serves. Before the tree every arrival is 0.
+# reference register serves. Before the tree, and for a clock kept ideal, every arrival is 0.
 #
 # With both corners loaded (the layout flow) one value must serve both, so minimum delays count from the earliest
 # corner's arrival and maximum delays from the latest. That is exact where hold and setup bind (fast and slow);
@@ -76,7 +76,11 @@ proc shift_register_arrivals {clock} {
     if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
         return [list 0.0]
     }
+    # An ideal clock has no arrival to count from, as in the helper, which propagates every clock it can.
     set reference [at_mean_arrival $clock]
+    if {![[lindex [get_clocks $clock] 0] is_propagated]} {
+        return [list 0.0]
+    }
     set arrivals {}
     foreach corner [shift_budget_corners] {
         if {"-reference_pin" in $reference} {

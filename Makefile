@@ -7,6 +7,7 @@ STAGES = synth floorplan place cts grt route eco final views power-sources repor
     picture picture-routed def check-floorplan check-final
 
 .PHONY: help tile top check-tile check-top signoff measure-top macro-views lane-counts test-check-floorplan test-measure measure-tile ci signoff-function handoff \
+    gate-hold-checks check-gate-hold-checks test-gate-hold-checks \
     $(addsuffix -tile,$(STAGES)) $(addsuffix -top,$(STAGES))
 
 help:
@@ -44,6 +45,9 @@ help:
 	@echo "  make flat-timing           timing of the top with its eight tiles flat, both modes, SS and FF"
 	@echo "  make sim-netlists          chain flush, BIST and four-state reset on the final netlists"
 	@echo "  make signoff-function      sign-off of function (bench, coverage, mutants) at both levels"
+	@echo "  make sim-gate-hold         every bench run of the top against a copy with its unit clock gates held open"
+	@echo "  make gate-hold-checks      the gate hold checker, tb/wre_gate_hold_checks.sv, generated from the RTL"
+	@echo "  make check-gate-hold-checks  the committed gate hold checker against the one generated from the RTL"
 	@echo "  make measure-tile          SLVT share, hold-buffer area, utilization and scan chains of the routed tile"
 	@echo "  make equiv                 equivalence of each level's last netlist with its RTL"
 	@echo
@@ -54,6 +58,8 @@ help:
 	@echo "Studies and tests:"
 	@echo "  make lane-counts           tile cell counts at LANES = 2 and 4"
 	@echo "  make test-check-floorplan  the floorplan check must reject tests/cases/floorplan_bad.def"
+	@echo "  make test-gate-hold        the gate hold check must fail on a load enable without beat_valid"
+	@echo "  make test-gate-hold-checks the checker's staleness check must fail on an unlisted load register"
 	@echo
 	@echo "A stage runs again only when the content of its inputs or its settings change."
 	@echo "Variables: BUILD_DIR (build), THREADS (8), VIEWS_STAGE (final)."
@@ -155,7 +161,33 @@ test-measure:
 	@test ! -e $(BUILD_DIR)/tile_power_bad.toml
 	@echo "test-measure: PASS, every bad input was rejected"
 
+# Clock gate hold checker, generated from the RTL
+gate-hold-checks:
+	python3 scripts/gate_hold_checks.py --output tb/wre_gate_hold_checks.sv
+
+# The committed checker must be the one that the RTL gives, so that no register behind a gate goes unchecked.
+check-gate-hold-checks:
+	python3 scripts/gate_hold_checks.py --check tb/wre_gate_hold_checks.sv
+
+# The staleness check must fail on a load unit with one more register behind its control gate.
+GATE_HOLD_CHECKS_BAD = $(BUILD_DIR)/gate-hold-checks-bad
+
+test-gate-hold-checks:
+	@mkdir -p $(GATE_HOLD_CHECKS_BAD)
+	@sed -f tests/cases/gate_hold_checks_extra_register.sed rtl/wre_load.sv >$(GATE_HOLD_CHECKS_BAD)/wre_load.sv
+	@changed=$$(diff rtl/wre_load.sv $(GATE_HOLD_CHECKS_BAD)/wre_load.sv | grep -c '^>'); \
+	if [ "$$changed" -ne 2 ]; then echo "test-gate-hold-checks: FAIL, the bad input added $$changed lines, not 2"; exit 1; fi
+	@if python3 scripts/gate_hold_checks.py --replace $(GATE_HOLD_CHECKS_BAD)/wre_load.sv \
+	    --check tb/wre_gate_hold_checks.sv >$(GATE_HOLD_CHECKS_BAD)/check.log; then \
+	    echo "test-gate-hold-checks: FAIL, the check passed on its bad input"; exit 1; \
+	fi
+	@grep "FAIL" $(GATE_HOLD_CHECKS_BAD)/check.log
+	@grep -q "FAIL, u_load.write_program is behind u_load.u_control_gate" $(GATE_HOLD_CHECKS_BAD)/check.log || \
+	    { echo "test-gate-hold-checks: FAIL, the check failed for another reason"; exit 1; }
+	@echo "test-gate-hold-checks: PASS, the check failed on its bad input"
+
 include tools/equivalence.mk
 include tools/netlist_sim.mk
+include tools/gate_hold.mk
 include tools/flat_timing.mk
 include flow/handoff.mk

@@ -4,6 +4,7 @@
     "rtl/wre_pkg.sv",
     "rtl/wre_clock_mux.sv",
     "rtl/wre_clock_gate.sv",
+    "rtl/wre_isolate.sv",
     "rtl/wre_window.sv",
     "rtl/wre_lane.sv",
     "rtl/wre_tile_decode.sv",

@@ -357,8 +357,63 @@ gates, the scan and test enables of the new gates, the idle wake-up and the skew
      - the documents
      - open until a release takes P1
 
+   * - P-R11
+     - In the first build of the fourth attempt (run R34) the tree builder put the core clock mux's first buffer
+       58 um from the mux, and the mux's output read 64.6 ps of slew at SS against the 60 ps limit.
+     - serious
+     - After the tree, the first buffer behind each clock mux goes beside the mux (``top_cts_root.tcl``), and a
+       hook takes any tree buffer whose net reads over 50 ps at the estimate a size up (``top_cts_slew.tcl``).
+     - clock reports of the top at SS, TT and FF in both modes
+     - fixed in the attempt's flow (run R35)
+   * - P-R12
+     - The padding hook named one replacement cell, BUFx2 in the super-low threshold, whatever the tree's threshold.
+       It also swaps padding on the shift and AHB clocks' trees, which moves shift hold at group boundaries.
+     - minor
+     - The replacement keeps each cell's own threshold. The shift trees stay in the hook's scope, and flat timing
+       in shift mode at FF judges them.
+     - the tree log; ``make measure-top`` (SLVT share); flat timing in shift mode at FF
+     - fixed in the attempt's flow (run R35)
+   * - P-R13
+     - The gate checker's reference copy holds the same isolation cells, so a wrong ``write_select`` would not show
+       there; and the checker starts after the first reset with registers at 0, so a missing reset term shows only
+       in the reset tests.
+     - minor
+     - A wrong select writes zeros into a bank, which the locked bench's results show where the workload reads the
+       word back. The bench is locked, so no assertion or directed test is added to it.
+     - locked bench (test=workload, random, fill, bist); the reset tests
+     - open: no check of its own for the select
+   * - P-R14
+     - The netlist capture check is met by flip-flops behind the root gate alone, so it no longer shows that
+       flip-flops behind the eight unit gates capture, whose enables in capture come from shifted state.
+     - minor
+     - None in this attempt: the unit gates' test enable is ``scan_en``, as every other gate's, and their
+       registers shift in every chain flush.
+     - ``make sim-netlists`` (chain flush at both levels)
+     - open
+   * - P-R15
+     - The plan's clock section still says that ``core_clock_gated`` clocks every core register and quotes 45 gate
+       enables; the isolation cells and their fences are in no floorplan text; P-R6 said that one gate cannot serve
+       the BIST stages, which the attempt's stage gate now does (its worst enable slack is +60.4 ps).
+     - minor
+     - The plan's clock and floorplan sections and the integration notes describe the unit gates, the nested
+       gates and the isolation strips.
+     - the documents
+     - fixed with the release of the attempt
+   * - P-R16
+     - P5's upper estimate is 93% of the whole write-data network's power, although the trunk from the load unit to
+       the eight strips still switches on every beat.
+     - minor
+     - Judge P5 by measurement.
+     - ``scripts/power_breakdown.py`` before and after
+     - measured: the top's logic and repair buffers fell by 2.25 mW with P5 (runs R33 and R33c)
+
 The reading found the slot enables complete and exact (all six write enables of a slot low give the entry its own
 value), sourced from registers only (the lanes' ``window_enable`` and the fetch unit's delayed registers, with about
 +300 ps at the slot gates), free of any path from a gated entry back to an enable, and unchanged in scan capture and
 wake-up. It found P3 exact, and skew, idle power, IR, SLVT share, hold-buffer area and scan shares not at risk from
 P1 to P3.
+
+The fourth attempt's plan (changes P5 to P8) had a reading of its own, on the same terms, with the RTL and the
+flow hooks beside it. It found no functional fault: every enable covers every change of the registers behind its gate
+and comes from registers, nested enables lie inside their outer ones, every new gate takes ``scan_en``, every gate is
+open in reset, and the isolation's select is exact in the cycle of each bank write. Its rows are P-R11 to P-R16 above.

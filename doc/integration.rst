@@ -279,8 +279,39 @@ tile is in reset. In the top, one root clock gate behind the core mux stops the 
 closed ``ld_ready`` is low. Raise ``ld_valid`` and ``ld_ready`` follows one cycle later, so you need not wait for
 ``ld_ready`` before you offer a beat. Status reads over AHB-Lite do not open the gate. Behind the root gate the top
 also gates its wide register groups that share an enable: the scheduler's word registers for each tile, the crossbar
-stages, the readback buffer and the descriptor registers. Every clock gate takes ``scan_en`` on its test enable,
-which lets all chains shift. Your clock sees the same load whether the gates are open or closed.
+stages, the readback buffer and the descriptor registers. Each unit's control registers have a gate of their own,
+open only while the unit has work in hand and while the core is in reset, as the table below shows. A closed unit
+gate only holds values that its registers would have kept, so it changes nothing that the ports show. Every clock
+gate takes ``scan_en`` on its test enable, which lets all chains shift. Your clock sees the same load whether the
+gates are open or closed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Open while
+   * - ``u_mbist.u_gate``
+     - the BIST controller
+     - BIST_START, a BIST run and its done cycle
+   * - ``u_bist_stage_gate``
+     - the BIST stage of each tile, and the compare flags in the SRAM wrappers
+     - a BIST run and its done cycle
+   * - ``u_sched.u_job_gate``
+     - the scheduler's job state, error flags and JOB_COUNT
+     - a job, from START through ``job_done``
+   * - ``u_sched.u_eval_gate``
+     - the program counters, the fetch arbiter, the tile clock enables and EVAL_CYCLES
+     - START to the end of the flush, and the cycle after ``rb_start``
+   * - ``u_xbar.u_select_gate``
+     - the crossbar's select pipeline and the selects of both halves
+     - a crossbar select on its way to the tiles
+   * - ``u_vstore.u_request_gate``
+     - the readback request and select stages
+     - a readback read on its way to the data register
+   * - ``u_load.u_control_gate``
+     - the packet framing, the write strobes and LOAD_COUNT
+     - a beat in the port register, a write strobe, a bad header, a job start
 
 Clock tree and skew
 ~~~~~~~~~~~~~~~~~~~

@@ -111,3 +111,61 @@ with the new RTL, the chain flush and BIST on the netlists (every new gate on ``
 reference model, which sees none of these changes because none alters a register's value at any cycle. Each attempt
 is judged first at placement with the flow's power report on the same activity, then routed and signed off, and
 recorded in the runs.
+
+Changes of the fourth attempt
+-----------------------------
+
+The first three attempts (runs R29 to R31) showed the top's tree and the load unit's write data as the largest shares
+that a change could reach without the tile's window, whose slot gates did not pay. The fourth attempt keeps P2 and P3
+and adds the changes below. None of them changes a register's value at any cycle, so the reference model and the
+ports see nothing of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 45 20 20
+
+   * - ID
+     - Level
+     - Change
+     - Estimate (engine)
+     - Risk
+   * - P5
+     - top
+     - Load data isolation. The load unit registers the one-hot tile of each write (``write_select``, with the write
+       address). Each tile's branch of the 256-bit write data passes through 256 AND cells enabled by its bit, so
+       only the branch of the tile being written switches. The cells stand in a wrapper (``wre_isolate``), and the
+       floorplan fences each tile's 256 cells in a strip of four rows of the spine below its memory column, where
+       the branch leaves the trunk.
+     - 1.5 to 2.2 mW
+     - setup of the write data into the SRAMs (+62 ps at SS in release run R28) and of ``write_select`` through a
+       256-load net; routing at the strips' edges
+   * - P6
+     - top
+     - Unit clock gates for quiet control registers that the root gate clocks on every cycle: the BIST stage of
+       each tile and the compare flags of the SRAM wrappers, the scheduler's job state and its evaluation registers
+       with the program counters and the arbiter, the crossbar's select pipeline, the store's readback request
+       stage, the readback unit's walk and pointers, and the load unit's framing and write strobes. Each enable is
+       the unit's own condition for a change, from registers, or'd with the core's reset. The scheduler's and the
+       crossbar's existing gates then sit below the new ones. The readback buffer's shared data input is ANDed with
+       its write condition.
+     - 1.0 to 1.7 mW
+     - an enable that misses a cycle in which a register changes; enable setup at gates that see the clock early;
+       skew from gates nested two deep
+   * - P7
+     - top
+     - Delay padding after the tree: a tree buffer whose one load is another buffer within 15 um becomes a BUFx2 of
+       the same threshold (``flow/scripts/top_cts_padding.tcl``).
+     - 0.8 to 1.2 mW
+     - skew across the hierarchy and hold where the padding tracks the registers' buffers less well between SS
+       and FF
+   * - P8
+     - top
+     - The top's tree in the low threshold rather than the super-low one, with a hook after the tree that takes any
+       buffer a size up whose net reads over 50 ps of slew at the estimate (``flow/scripts/top_cts_slew.tcl``).
+     - 0.8 to 1.0 mW
+     - clock slew (60 ps at every corner), latency and setup under 5% derates, and the tiles' balance against the
+       top's registers
+
+P5 to P7 go in together. P8 is laid out beside them as a variant, and the release takes it only if it keeps every
+target. The gate checker (``make sim-gate-hold``) runs every bench run with a second copy of the top whose new gates
+stay open, and compares every register behind each gate at each edge.

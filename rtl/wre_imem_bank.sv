@@ -2,6 +2,7 @@
 
 module wre_imem_bank (
   input  logic         clk,
+  input  logic         bist_clk,
   input  logic         read,
   input  logic [7:0]   read_address,
   output logic [255:0] read_data,
@@ -49,15 +50,16 @@ module wre_imem_bank (
   );
 
   // Compare BIST reads in 64-bit groups, as wide as a vector bank
-  // The groups are reduced first and the expected value picks the result, so that it drives 4 gates, not 256.
-  always_ff @(posedge clk) begin
+  // The groups are reduced first and the expected value picks the result, so that it drives 4 gates, not 256. The
+  // flags run on the BIST stage clock, because they change only after a bist_check strobe.
+  always_ff @(posedge bist_clk) begin
     for (int group = 0; group < 4; group++) begin
       group_error[group] <= bist_check & (bist_expect ? !(&read_data[64*group +: 64]) : (|read_data[64*group +: 64]));
     end
   end
 
   // Merge the group flags
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     bist_error <= |group_error;
   end
 

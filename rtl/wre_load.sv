@@ -22,13 +22,15 @@ module wre_load (
   // Instruction bank writes
   output logic [7:0]   load_imem_write,
   output logic [7:0]   load_imem_addr,
-  output logic [255:0] load_imem_data,
 
   // Vector bank writes
   output logic         load_vmem_write,
   output logic [2:0]   load_vmem_tile,
   output logic [6:0]   load_vmem_word,
-  output logic [255:0] load_vmem_data,
+
+  // Bank write data and its tile, one-hot
+  output logic [255:0] load_data,
+  output logic [7:0]   load_select,
 
   // Status
   output logic         load_error,
@@ -71,8 +73,11 @@ module wre_load (
   logic         count_step;
   logic [7:0]   write_address;
   logic [2:0]   write_tile;
+  logic [7:0]   write_select;
   logic         write_clock;
   logic [255:0] write_data;
+  logic         control_enable;
+  logic         control_clock;
 
   // Ready from a register, low from the cycle before the core's reset
   // It runs on the free clock and is high only in cycles whose closing edge passes the core clock gate, so that no
@@ -110,6 +115,18 @@ module wre_load (
     beat_data <= ld_data;
   end
 
+  // Clock the framing, write and count registers only while a beat or its write is on its way, and in reset
+  // A write strobe clears in the cycle after it, together with count_step after a packet's last write. A job start
+  // clears LOAD_ERROR.
+  assign control_enable = core_rst | beat_valid | header_bad_q | load_vmem_write | (|load_imem_write) | job_start;
+
+  wre_clock_gate u_control_gate (
+    .clock       (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clock (control_clock)
+  );
+
   // No beat in the port register and none can arrive
   assign load_idle = !ready & !beat_valid;
 
@@ -133,7 +150,7 @@ module wre_load (
   assign header_bad = (header_count == 9'd0) | header_overrun;
   assign header_taken = beat_valid & (state == STATE_HEADER) & !beat_last;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (core_rst) begin
       header_bad_q <= 1'b0;
     end else begin
@@ -192,7 +209,7 @@ module wre_load (
   end
 
   // Drop up to the next ld_last after a reset
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (core_rst) begin
       state <= STATE_DROP;
     end else begin
@@ -201,7 +218,7 @@ module wre_load (
   end
 
   // Packet target and position
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (header_taken) begin
       packet_program <= header_kind == KIND_PROGRAM;
       packet_tile <= header_tile;
@@ -215,7 +232,7 @@ module wre_load (
   end
 
   // Write strobes
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (core_rst) begin
       load_imem_write <= 8'd0;
       load_vmem_write <= 1'b0;
@@ -228,10 +245,11 @@ module wre_load (
   end
 
   // Write address and data
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (write) begin
       write_address <= packet_address;
       write_tile <= packet_tile;
+      write_select <= packet_select;
     end
   end
 
@@ -247,13 +265,13 @@ module wre_load (
   end
 
   assign load_imem_addr = write_address;
-  assign load_imem_data = write_data;
   assign load_vmem_tile = write_tile;
   assign load_vmem_word = write_address[6:0];
-  assign load_vmem_data = write_data;
+  assign load_data = write_data;
+  assign load_select = write_select;
 
   // LOAD_ERROR, sticky until the next job
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (core_rst) begin
       load_error <= 1'b0;
     end else if (packet_error) begin
@@ -264,7 +282,7 @@ module wre_load (
   end
 
   // LOAD_COUNT, one cycle after the packet ends
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (core_rst) begin
       count_step <= 1'b0;
     end else begin
@@ -272,7 +290,7 @@ module wre_load (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (core_rst) begin
       load_count <= 16'd0;
     end else if (count_step) begin

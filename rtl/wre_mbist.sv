@@ -3,6 +3,7 @@
 module wre_mbist (
   input  logic        clk,
   input  logic        core_rst,
+  input  logic        scan_en,
   input  logic        bist_start,
   output logic        bist_active,
   output logic        bist_done,
@@ -55,6 +56,21 @@ module wre_mbist (
 
   assign start = bist_start && !bist_active;
 
+  // Clock the unit only from a start to the cycle after its done strobe, and in reset
+  // Between runs every register holds its value: the sequencer and drain are idle, the strobes are low, and the
+  // error inputs stay 0 without a check strobe. The cycle after bist_done clears it.
+  logic gate_enable;
+  logic bist_clock;
+
+  assign gate_enable = bist_start | bist_active | bist_done | core_rst;
+
+  wre_clock_gate u_gate (
+    .clock(clk),
+    .enable(gate_enable),
+    .test_enable(scan_en),
+    .gated_clock(bist_clock)
+  );
+
   // Decode the current element
   always_comb begin
     element_reads = (element != ELEMENT_W0);
@@ -80,7 +96,7 @@ module wre_mbist (
   assign element_first_address = ((element == ELEMENT_UP_R1W0) || (element == ELEMENT_DOWN_R0W1)) ? 8'd255 : 8'd0;
 
   // Sequencer
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clock) begin
     if (core_rst) begin
       running <= 1'b0;
       group <= 2'd0;
@@ -111,7 +127,7 @@ module wre_mbist (
   end
 
   // Drain the compare pipeline, then end the run
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clock) begin
     if (core_rst) begin
       drain <= 3'd0;
       bist_active <= 1'b0;
@@ -133,7 +149,7 @@ module wre_mbist (
 
   // Memory operations, decoded by group
   // The vector banks rest while the address is 128 or more; the stage of each tile masks their reads and writes.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clock) begin
     if (core_rst) begin
       bist_imem_read <= 4'd0;
       bist_imem_write <= 4'd0;
@@ -146,14 +162,14 @@ module wre_mbist (
   end
 
   // Address, write data and expected read data
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clock) begin
     bist_address <= address;
     bist_data <= write_value;
     read_expect <= read_value;
   end
 
   // Compare strobes, one cycle after each read
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clock) begin
     if (core_rst) begin
       bist_imem_check <= 4'd0;
       bist_vmem_check <= 4'd0;
@@ -163,12 +179,12 @@ module wre_mbist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clock) begin
     bist_expect <= read_expect;
   end
 
   // Error register, near the controller
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clock) begin
     if (core_rst) begin
       error_seen <= 40'd0;
     end else begin
@@ -177,7 +193,7 @@ module wre_mbist (
   end
 
   // Collect fail bits, cleared at start
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clock) begin
     if (core_rst || start) begin
       bist_fail <= 40'd0;
     end else if (bist_active) begin

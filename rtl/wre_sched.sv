@@ -80,10 +80,38 @@ module wre_sched
   logic [15:0] eval_span;
   logic [15:0] eval_span_next;
 
+  logic job_enable;
+  logic job_clock;
+  logic eval_enable;
+  logic eval_clock;
+
   assign job_begin = job_start & (state == STATE_IDLE);
 
+  // Clock the job state only while a job is active, and in reset
+  // A tile's err stops changing when tile_clk_en falls, two edges or more before job_done rises, so the error
+  // flags settle while the gate is still open.
+  assign job_enable = job_active | core_rst;
+
+  wre_clock_gate u_job_gate (
+    .clock       (clk),
+    .enable      (job_enable),
+    .test_enable (scan_en),
+    .gated_clock (job_clock)
+  );
+
+  // Clock the evaluation registers, program counters and arbiter only from START to the end of the flush, and in
+  // reset. rb_start covers the cycle in which a readback-only job clears the program counters.
+  assign eval_enable = core_rst | job_start | eval_phase | rb_start;
+
+  wre_clock_gate u_eval_gate (
+    .clock       (clk),
+    .enable      (eval_enable),
+    .test_enable (scan_en),
+    .gated_clock (eval_clock)
+  );
+
   // Job state
-  always_ff @(posedge clk) begin
+  always_ff @(posedge job_clock) begin
     if (core_rst) begin
       state <= STATE_IDLE;
       wait_count <= 3'd0;
@@ -139,7 +167,7 @@ module wre_sched
 
   // Evaluation runs from the end of the start wait until every tile ends
   // The end of the wait is decided a cycle ahead, in the cycle that counts 1.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge eval_clock) begin
     if (core_rst) begin
       eval_start <= 1'b0;
     end else begin
@@ -149,7 +177,7 @@ module wre_sched
 
   assign eval_run_next = eval_start | (eval_run & !eval_finish);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge eval_clock) begin
     if (core_rst) begin
       eval_run <= 1'b0;
     end else begin
@@ -158,7 +186,7 @@ module wre_sched
   end
 
   // Active from START through the job_done cycle
-  always_ff @(posedge clk) begin
+  always_ff @(posedge job_clock) begin
     if (core_rst) begin
       job_active_held <= 1'b0;
     end else if (job_begin) begin
@@ -171,7 +199,7 @@ module wre_sched
   assign job_active = job_active_held | job_start;
 
   // Count ended jobs
-  always_ff @(posedge clk) begin
+  always_ff @(posedge job_clock) begin
     if (core_rst) begin
       job_count <= 16'd0;
     end else if (state == STATE_READBACK && rb_done) begin
@@ -180,7 +208,7 @@ module wre_sched
   end
 
   // Tile clock enables, one register a tile
-  always_ff @(posedge clk) begin
+  always_ff @(posedge eval_clock) begin
     if (core_rst) begin
       tile_clk_en <= '0;
     end else if (job_begin && job_eval_enable) begin
@@ -193,7 +221,7 @@ module wre_sched
   // Program counters and word stages
   for (genvar t = 0; t < TILES; t++) begin : g_tile
     wre_sched_tile u_tile (
-      .clk              (clk),
+      .clk              (eval_clock),
       .core_rst         (core_rst),
       .scan_en          (scan_en),
       .job_clear        (job_begin),
@@ -222,7 +250,7 @@ module wre_sched
 
   // Fetch arbitration and issue
   wre_sched_arbiter u_arbiter (
-    .clk               (clk),
+    .clk               (eval_clock),
     .core_rst          (core_rst),
     .scan_en           (scan_en),
     .job_clear         (job_begin),
@@ -247,7 +275,7 @@ module wre_sched
   assign eval_finish = barrier_ready & (|at_end);
 
   // Count down from the last issue
-  always_ff @(posedge clk) begin
+  always_ff @(posedge eval_clock) begin
     if (core_rst) begin
       drain <= 3'd0;
     end else if (|issue) begin
@@ -260,7 +288,7 @@ module wre_sched
   assign drain_done = drain == 3'd0;
 
   // Tile errors
-  always_ff @(posedge clk) begin
+  always_ff @(posedge job_clock) begin
     if (core_rst) begin
       tile_err_seen <= '0;
     end else begin
@@ -269,7 +297,7 @@ module wre_sched
   end
 
   // Job flags
-  always_ff @(posedge clk) begin
+  always_ff @(posedge job_clock) begin
     if (core_rst || job_begin) begin
       err_conflict <= 1'b0;
       err_levels <= 1'b0;
@@ -289,7 +317,7 @@ module wre_sched
 
   // Mark cycles with an EVAL slot at the tiles
   // The second step of a two-step word reaches the lanes one cycle after its first.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge eval_clock) begin
     if (core_rst) begin
       eval_step_first <= 1'b0;
       eval_step_second <= 1'b0;
@@ -306,7 +334,7 @@ module wre_sched
   // Measure the EVAL issue span
   assign eval_span_next = (eval_span == 16'hffff) ? eval_span : eval_span + 16'd1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge eval_clock) begin
     if (core_rst || job_begin) begin
       eval_started <= 1'b0;
       eval_span <= 16'd0;

@@ -126,7 +126,6 @@ module wre_top (
   logic [2047:0] imem_read_data;
   logic [7:0]    load_imem_write;
   logic [7:0]    load_imem_addr;
-  logic [255:0]  load_imem_data;
 
   // Vector store
   logic [31:0]   fetch_read;
@@ -137,7 +136,9 @@ module wre_top (
   logic          load_vmem_write;
   logic [2:0]    load_vmem_tile;
   logic [6:0]    load_vmem_word;
-  logic [255:0]  load_vmem_data;
+  logic [255:0]  load_data;
+  logic [7:0]    load_select;
+  logic [2047:0] load_tile_data;
 
   // BIST port
   logic [3:0]  bist_imem_read;
@@ -161,6 +162,8 @@ module wre_top (
   logic [7:0]       tile_bist_vmem_read;
   logic [7:0]       tile_bist_vmem_write;
   logic [55:0]      tile_bist_vmem_address;
+  logic             bist_stage_enable;
+  logic             bist_stage_clock;
 
   // Core clock gate
   logic core_request_waiting;
@@ -351,14 +354,27 @@ module wre_top (
     .job_start       (job_start),
     .load_imem_write (load_imem_write),
     .load_imem_addr  (load_imem_addr),
-    .load_imem_data  (load_imem_data),
     .load_vmem_write (load_vmem_write),
     .load_vmem_tile  (load_vmem_tile),
     .load_vmem_word  (load_vmem_word),
-    .load_vmem_data  (load_vmem_data),
+    .load_data       (load_data),
+    .load_select     (load_select),
     .load_error      (load_error),
     .load_count      (load_count)
   );
+
+  // Load data isolation
+  // A beat writes one tile's banks, so each tile's branch of the bus passes the data only while the load unit
+  // writes that tile, and the other seven stay still. The cells sit where the branches leave the spine.
+  for (genvar tile = 0; tile < 8; tile++) begin : g_load_isolate
+    wre_isolate #(
+      .WIDTH(256)
+    ) u_isolate (
+      .data     (load_data),
+      .enable   (load_select[tile]),
+      .isolated (load_tile_data[256*tile +: 256])
+    );
+  end
 
   // Scheduler
   wre_sched u_sched (
@@ -404,6 +420,7 @@ module wre_top (
   // Vector banks
   wre_vstore u_vstore (
     .clk                (core_clock_gated),
+    .bist_clk           (bist_stage_clock),
     .core_rst           (core_rst),
     .scan_en            (scan_en),
     .fetch_read         (fetch_read),
@@ -416,7 +433,7 @@ module wre_top (
     .load_vmem_write    (load_vmem_write),
     .load_vmem_tile     (load_vmem_tile),
     .load_vmem_word     (load_vmem_word),
-    .load_vmem_data     (load_vmem_data),
+    .load_vmem_data     (load_tile_data),
     .rb_read            (rb_read),
     .rb_read_tile       (rb_read_tile),
     .rb_read_word       (rb_read_word),
@@ -453,10 +470,22 @@ module wre_top (
     .wf_ready           (wf_ready)
   );
 
+  // Clock the BIST stages and compare flags only in a run and in reset
+  // They copy the BIST unit's registers, which hold between runs, so they hold as well. The done cycle takes the
+  // stage's last change, the fall of bist_active.
+  assign bist_stage_enable = bist_active | bist_done | core_rst;
+
+  wre_clock_gate u_bist_stage_gate (
+    .clock       (core_clock_gated),
+    .enable      (bist_stage_enable),
+    .test_enable (scan_en),
+    .gated_clock (bist_stage_clock)
+  );
+
   // BIST stage of each tile
   // BIST reaches the 40 SRAMs through one register stage a tile, placed among the tile's five SRAMs. The unit's
   // own sequencing allows for the extra cycle.
-  always_ff @(posedge core_clock_gated) begin
+  always_ff @(posedge bist_stage_clock) begin
     if (core_rst) begin
       tile_bist_active <= '0;
       tile_bist_read <= '0;
@@ -474,7 +503,7 @@ module wre_top (
     end
   end
 
-  always_ff @(posedge core_clock_gated) begin
+  always_ff @(posedge bist_stage_clock) begin
     for (int tile = 0; tile < 8; tile++) begin
       tile_bist_address[tile] <= bist_address;
       tile_bist_data[tile] <= bist_data;
@@ -495,6 +524,7 @@ module wre_top (
   wre_mbist u_mbist (
     .clk             (core_clock_gated),
     .core_rst        (core_rst),
+    .scan_en         (scan_en),
     .bist_start      (bist_start),
     .bist_active     (bist_active),
     .bist_done       (bist_done),
@@ -512,12 +542,13 @@ module wre_top (
   // Instruction banks, one a tile
   wre_imem_bank u_imem0 (
     .clk          (core_clock_gated),
+    .bist_clk     (bist_stage_clock),
     .read         (imem_read[0]),
     .read_address (imem_read_addr[7:0]),
     .read_data    (imem_read_data[255:0]),
     .load_write   (load_imem_write[0]),
     .load_address (load_imem_addr),
-    .write_data   (load_imem_data),
+    .write_data   (load_tile_data[255:0]),
     .bist_active  (tile_bist_active[0]),
     .bist_data    (tile_bist_data[0]),
     .bist_read    (tile_bist_read[0]),
@@ -530,12 +561,13 @@ module wre_top (
 
   wre_imem_bank u_imem1 (
     .clk          (core_clock_gated),
+    .bist_clk     (bist_stage_clock),
     .read         (imem_read[1]),
     .read_address (imem_read_addr[15:8]),
     .read_data    (imem_read_data[511:256]),
     .load_write   (load_imem_write[1]),
     .load_address (load_imem_addr),
-    .write_data   (load_imem_data),
+    .write_data   (load_tile_data[511:256]),
     .bist_active  (tile_bist_active[1]),
     .bist_data    (tile_bist_data[1]),
     .bist_read    (tile_bist_read[1]),
@@ -548,12 +580,13 @@ module wre_top (
 
   wre_imem_bank u_imem2 (
     .clk          (core_clock_gated),
+    .bist_clk     (bist_stage_clock),
     .read         (imem_read[2]),
     .read_address (imem_read_addr[23:16]),
     .read_data    (imem_read_data[767:512]),
     .load_write   (load_imem_write[2]),
     .load_address (load_imem_addr),
-    .write_data   (load_imem_data),
+    .write_data   (load_tile_data[767:512]),
     .bist_active  (tile_bist_active[2]),
     .bist_data    (tile_bist_data[2]),
     .bist_read    (tile_bist_read[2]),
@@ -566,12 +599,13 @@ module wre_top (
 
   wre_imem_bank u_imem3 (
     .clk          (core_clock_gated),
+    .bist_clk     (bist_stage_clock),
     .read         (imem_read[3]),
     .read_address (imem_read_addr[31:24]),
     .read_data    (imem_read_data[1023:768]),
     .load_write   (load_imem_write[3]),
     .load_address (load_imem_addr),
-    .write_data   (load_imem_data),
+    .write_data   (load_tile_data[1023:768]),
     .bist_active  (tile_bist_active[3]),
     .bist_data    (tile_bist_data[3]),
     .bist_read    (tile_bist_read[3]),
@@ -584,12 +618,13 @@ module wre_top (
 
   wre_imem_bank u_imem4 (
     .clk          (core_clock_gated),
+    .bist_clk     (bist_stage_clock),
     .read         (imem_read[4]),
     .read_address (imem_read_addr[39:32]),
     .read_data    (imem_read_data[1279:1024]),
     .load_write   (load_imem_write[4]),
     .load_address (load_imem_addr),
-    .write_data   (load_imem_data),
+    .write_data   (load_tile_data[1279:1024]),
     .bist_active  (tile_bist_active[4]),
     .bist_data    (tile_bist_data[4]),
     .bist_read    (tile_bist_read[4]),
@@ -602,12 +637,13 @@ module wre_top (
 
   wre_imem_bank u_imem5 (
     .clk          (core_clock_gated),
+    .bist_clk     (bist_stage_clock),
     .read         (imem_read[5]),
     .read_address (imem_read_addr[47:40]),
     .read_data    (imem_read_data[1535:1280]),
     .load_write   (load_imem_write[5]),
     .load_address (load_imem_addr),
-    .write_data   (load_imem_data),
+    .write_data   (load_tile_data[1535:1280]),
     .bist_active  (tile_bist_active[5]),
     .bist_data    (tile_bist_data[5]),
     .bist_read    (tile_bist_read[5]),
@@ -620,12 +656,13 @@ module wre_top (
 
   wre_imem_bank u_imem6 (
     .clk          (core_clock_gated),
+    .bist_clk     (bist_stage_clock),
     .read         (imem_read[6]),
     .read_address (imem_read_addr[55:48]),
     .read_data    (imem_read_data[1791:1536]),
     .load_write   (load_imem_write[6]),
     .load_address (load_imem_addr),
-    .write_data   (load_imem_data),
+    .write_data   (load_tile_data[1791:1536]),
     .bist_active  (tile_bist_active[6]),
     .bist_data    (tile_bist_data[6]),
     .bist_read    (tile_bist_read[6]),
@@ -638,12 +675,13 @@ module wre_top (
 
   wre_imem_bank u_imem7 (
     .clk          (core_clock_gated),
+    .bist_clk     (bist_stage_clock),
     .read         (imem_read[7]),
     .read_address (imem_read_addr[63:56]),
     .read_data    (imem_read_data[2047:1792]),
     .load_write   (load_imem_write[7]),
     .load_address (load_imem_addr),
-    .write_data   (load_imem_data),
+    .write_data   (load_tile_data[2047:1792]),
     .bist_active  (tile_bist_active[7]),
     .bist_data    (tile_bist_data[7]),
     .bist_read    (tile_bist_read[7]),

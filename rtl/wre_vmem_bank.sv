@@ -2,6 +2,7 @@
 
 module wre_vmem_bank (
   input  logic        clk,
+  input  logic        bist_clk,
   input  logic        fetch_read,
   input  logic [6:0]  fetch_word,
   input  logic        readback_read,
@@ -87,13 +88,14 @@ module wre_vmem_bank (
   // Compare a BIST read with its background, by halves
   // The halves are reduced first and the expected value picks the result. The half flags keep the compare next to
   // the SRAM; the merged flag, a cycle later, is as late as an instruction bank's.
-  always_ff @(posedge clk) begin
+  // The flags run on the BIST stage clock, because they change only after a bist_check strobe.
+  always_ff @(posedge bist_clk) begin
     for (int half = 0; half < 2; half++) begin
       half_error[half] <= bist_check & (bist_expect ? !(&read_data[32*half +: 32]) : (|read_data[32*half +: 32]));
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     bist_error <= |half_error;
   end
 

@@ -2,6 +2,7 @@
 
 module wre_vstore (
   input  logic          clk,
+  input  logic          bist_clk,
   input  logic          core_rst,
   input  logic          scan_en,
   input  logic [31:0]   fetch_read,
@@ -14,7 +15,7 @@ module wre_vstore (
   input  logic          load_vmem_write,
   input  logic [2:0]    load_vmem_tile,
   input  logic [6:0]    load_vmem_word,
-  input  logic [255:0]  load_vmem_data,
+  input  logic [2047:0] load_vmem_data,
   input  logic          rb_read,
   input  logic [2:0]    rb_read_tile,
   input  logic [6:0]    rb_read_word,
@@ -37,6 +38,8 @@ module wre_vstore (
   logic              readback_enable;
   logic              readback_clock;
   logic [255:0]      readback_word_data;
+  logic              request_enable;
+  logic              request_clock;
 
   // Decode the load beat's tile
   always_comb begin
@@ -45,8 +48,18 @@ module wre_vstore (
     end
   end
 
+  // Clock the readback request stages only while a read is asked or on its way
+  assign request_enable = core_rst | rb_read | (|readback_tile) | (|readback_select) | rb_read_data_valid;
+
+  wre_clock_gate u_request_gate (
+    .clock       (clk),
+    .enable      (request_enable),
+    .test_enable (scan_en),
+    .gated_clock (request_clock)
+  );
+
   // Readback request register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_clock) begin
     if (core_rst) begin
       readback_tile <= '0;
     end else begin
@@ -56,14 +69,14 @@ module wre_vstore (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_clock) begin
     if (rb_read) begin
       readback_word <= rb_read_word;
     end
   end
 
   // Readback select for the data stage
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_clock) begin
     if (core_rst) begin
       readback_select <= '0;
     end else begin
@@ -93,7 +106,7 @@ module wre_vstore (
     rb_read_data <= readback_word_data;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_clock) begin
     if (core_rst) begin
       rb_read_data_valid <= 1'b0;
     end else begin
@@ -107,6 +120,7 @@ module wre_vstore (
   // Banks of tile 0
   wre_vmem_bank u_bank0 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .fetch_read    (fetch_read[0]),
     .fetch_word    (fetch_read_word[6:0]),
     .readback_read (readback_tile[0]),
@@ -131,6 +145,7 @@ module wre_vstore (
 
   wre_vmem_bank u_bank1 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .fetch_read    (fetch_read[1]),
     .fetch_word    (fetch_read_word[13:7]),
     .readback_read (readback_tile[0]),
@@ -155,6 +170,7 @@ module wre_vstore (
 
   wre_vmem_bank u_bank2 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .fetch_read    (fetch_read[2]),
     .fetch_word    (fetch_read_word[20:14]),
     .readback_read (readback_tile[0]),
@@ -179,6 +195,7 @@ module wre_vstore (
 
   wre_vmem_bank u_bank3 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .fetch_read    (fetch_read[3]),
     .fetch_word    (fetch_read_word[27:21]),
     .readback_read (readback_tile[0]),
@@ -204,6 +221,7 @@ module wre_vstore (
   // Banks of tile 1
   wre_vmem_bank u_bank4 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .fetch_read    (fetch_read[4]),
     .fetch_word    (fetch_read_word[34:28]),
     .readback_read (readback_tile[1]),
@@ -215,7 +233,7 @@ module wre_vstore (
     .result_data   (tile_res_data[159:128]),
     .load_write    (load_tile_write[1]),
     .load_word     (load_vmem_word),
-    .write_data    (load_vmem_data[63:0]),
+    .write_data    (load_vmem_data[319:256]),
     .bist_active   (bist_active[1]),
     .bist_data     (bist_data[1]),
     .bist_read     (bist_vmem_read[1]),
@@ -228,6 +246,7 @@ module wre_vstore (
 
   wre_vmem_bank u_bank5 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .fetch_read    (fetch_read[5]),
     .fetch_word    (fetch_read_word[41:35]),
     .readback_read (readback_tile[1]),
@@ -239,7 +258,7 @@ module wre_vstore (
     .result_data   (tile_res_data[191:160]),
     .load_write    (load_tile_write[1]),
     .load_word     (load_vmem_word),
-    .write_data    (load_vmem_data[127:64]),
+    .write_data    (load_vmem_data[383:320]),
     .bist_active   (bist_active[1]),
     .bist_data     (bist_data[1]),
     .bist_read     (bist_vmem_read[1]),
@@ -252,6 +271,7 @@ module wre_vstore (
 
   wre_vmem_bank u_bank6 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .fetch_read    (fetch_read[6]),
     .fetch_word    (fetch_read_word[48:42]),
     .readback_read (readback_tile[1]),
@@ -263,7 +283,7 @@ module wre_vstore (
     .result_data   (tile_res_data[223:192]),
     .load_write    (load_tile_write[1]),
     .load_word     (load_vmem_word),
-    .write_data    (load_vmem_data[191:128]),
+    .write_data    (load_vmem_data[447:384]),
     .bist_active   (bist_active[1]),
     .bist_data     (bist_data[1]),
     .bist_read     (bist_vmem_read[1]),
@@ -276,6 +296,7 @@ module wre_vstore (
 
   wre_vmem_bank u_bank7 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .fetch_read    (fetch_read[7]),
     .fetch_word    (fetch_read_word[55:49]),
     .readback_read (readback_tile[1]),
@@ -287,7 +308,7 @@ module wre_vstore (
     .result_data   (tile_res_data[255:224]),
     .load_write    (load_tile_write[1]),
     .load_word     (load_vmem_word),
-    .write_data    (load_vmem_data[255:192]),
+    .write_data    (load_vmem_data[511:448]),
     .bist_active   (bist_active[1]),
     .bist_data     (bist_data[1]),
     .bist_read     (bist_vmem_read[1]),
@@ -301,6 +322,7 @@ module wre_vstore (
   // Banks of tile 2
   wre_vmem_bank u_bank8 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .fetch_read    (fetch_read[8]),
     .fetch_word    (fetch_read_word[62:56]),
     .readback_read (readback_tile[2]),
@@ -312,7 +334,7 @@ module wre_vstore (
     .result_data   (tile_res_data[287:256]),
     .load_write    (load_tile_write[2]),
     .load_word     (load_vmem_word),
-    .write_data    (load_vmem_data[63:0]),
+    .write_data    (load_vmem_data[575:512]),
     .bist_active   (bist_active[2]),
     .bist_data     (bist_data[2]),
     .bist_read     (bist_vmem_read[2]),
@@ -325,6 +347,7 @@ module wre_vstore (
 
   wre_vmem_bank u_bank9 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .fetch_read    (fetch_read[9]),
     .fetch_word    (fetch_read_word[69:63]),
     .readback_read (readback_tile[2]),
@@ -336,7 +359,7 @@ module wre_vstore (
     .result_data   (tile_res_data[319:288]),
     .load_write    (load_tile_write[2]),
     .load_word     (load_vmem_word),
-    .write_data    (load_vmem_data[127:64]),
+    .write_data    (load_vmem_data[639:576]),
     .bist_active   (bist_active[2]),
     .bist_data     (bist_data[2]),
     .bist_read     (bist_vmem_read[2]),
@@ -349,6 +372,7 @@ module wre_vstore (
 
   wre_vmem_bank u_bank10 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .fetch_read    (fetch_read[10]),
     .fetch_word    (fetch_read_word[76:70]),
     .readback_read (readback_tile[2]),
@@ -360,7 +384,7 @@ module wre_vstore (
     .result_data   (tile_res_data[351:320]),
     .load_write    (load_tile_write[2]),
     .load_word     (load_vmem_word),
-    .write_data    (load_vmem_data[191:128]),
+    .write_data    (load_vmem_data[703:640]),
     .bist_active   (bist_active[2]),
     .bist_data     (bist_data[2]),
     .bist_read     (bist_vmem_read[2]),
@@ -373,6 +397,7 @@ module wre_vstore (
 
   wre_vmem_bank u_bank11 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .fetch_read    (fetch_read[11]),
     .fetch_word    (fetch_read_word[83:77]),
     .readback_read (readback_tile[2]),
@@ -384,7 +409,7 @@ module wre_vstore (
     .result_data   (tile_res_data[383:352]),
     .load_write    (load_tile_write[2]),
     .load_word     (load_vmem_word),
-    .write_data    (load_vmem_data[255:192]),
+    .write_data    (load_vmem_data[767:704]),
     .bist_active   (bist_active[2]),
     .bist_data     (bist_data[2]),
     .bist_read     (bist_vmem_read[2]),
@@ -398,6 +423,7 @@ module wre_vstore (
   // Banks of tile 3
   wre_vmem_bank u_bank12 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .fetch_read    (fetch_read[12]),
     .fetch_word    (fetch_read_word[90:84]),
     .readback_read (readback_tile[3]),
@@ -409,7 +435,7 @@ module wre_vstore (
     .result_data   (tile_res_data[415:384]),
     .load_write    (load_tile_write[3]),
     .load_word     (load_vmem_word),
-    .write_data    (load_vmem_data[63:0]),
+    .write_data    (load_vmem_data[831:768]),
     .bist_active   (bist_active[3]),
     .bist_data     (bist_data[3]),
     .bist_read     (bist_vmem_read[3]),
@@ -422,6 +448,7 @@ module wre_vstore (
 
   wre_vmem_bank u_bank13 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .fetch_read    (fetch_read[13]),
     .fetch_word    (fetch_read_word[97:91]),
     .readback_read (readback_tile[3]),
@@ -433,7 +460,7 @@ module wre_vstore (
     .result_data   (tile_res_data[447:416]),
     .load_write    (load_tile_write[3]),
     .load_word     (load_vmem_word),
-    .write_data    (load_vmem_data[127:64]),
+    .write_data    (load_vmem_data[895:832]),
     .bist_active   (bist_active[3]),
     .bist_data     (bist_data[3]),
     .bist_read     (bist_vmem_read[3]),
@@ -446,6 +473,7 @@ module wre_vstore (
 
   wre_vmem_bank u_bank14 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .fetch_read    (fetch_read[14]),
     .fetch_word    (fetch_read_word[104:98]),
     .readback_read (readback_tile[3]),
@@ -457,7 +485,7 @@ module wre_vstore (
     .result_data   (tile_res_data[479:448]),
     .load_write    (load_tile_write[3]),
     .load_word     (load_vmem_word),
-    .write_data    (load_vmem_data[191:128]),
+    .write_data    (load_vmem_data[959:896]),
     .bist_active   (bist_active[3]),
     .bist_data     (bist_data[3]),
     .bist_read     (bist_vmem_read[3]),
@@ -470,6 +498,7 @@ module wre_vstore (
 
   wre_vmem_bank u_bank15 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .fetch_read    (fetch_read[15]),
     .fetch_word    (fetch_read_word[111:105]),
     .readback_read (readback_tile[3]),
@@ -481,7 +510,7 @@ module wre_vstore (
     .result_data   (tile_res_data[511:480]),
     .load_write    (load_tile_write[3]),
     .load_word     (load_vmem_word),
-    .write_data    (load_vmem_data[255:192]),
+    .write_data    (load_vmem_data[1023:960]),
     .bist_active   (bist_active[3]),
     .bist_data     (bist_data[3]),
     .bist_read     (bist_vmem_read[3]),
@@ -495,6 +524,7 @@ module wre_vstore (
   // Banks of tile 4
   wre_vmem_bank u_bank16 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .fetch_read    (fetch_read[16]),
     .fetch_word    (fetch_read_word[118:112]),
     .readback_read (readback_tile[4]),
@@ -506,7 +536,7 @@ module wre_vstore (
     .result_data   (tile_res_data[543:512]),
     .load_write    (load_tile_write[4]),
     .load_word     (load_vmem_word),
-    .write_data    (load_vmem_data[63:0]),
+    .write_data    (load_vmem_data[1087:1024]),
     .bist_active   (bist_active[4]),
     .bist_data     (bist_data[4]),
     .bist_read     (bist_vmem_read[4]),
@@ -519,6 +549,7 @@ module wre_vstore (
 
   wre_vmem_bank u_bank17 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .fetch_read    (fetch_read[17]),
     .fetch_word    (fetch_read_word[125:119]),
     .readback_read (readback_tile[4]),
@@ -530,7 +561,7 @@ module wre_vstore (
     .result_data   (tile_res_data[575:544]),
     .load_write    (load_tile_write[4]),
     .load_word     (load_vmem_word),
-    .write_data    (load_vmem_data[127:64]),
+    .write_data    (load_vmem_data[1151:1088]),
     .bist_active   (bist_active[4]),
     .bist_data     (bist_data[4]),
     .bist_read     (bist_vmem_read[4]),
@@ -543,6 +574,7 @@ module wre_vstore (
 
   wre_vmem_bank u_bank18 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .fetch_read    (fetch_read[18]),
     .fetch_word    (fetch_read_word[132:126]),
     .readback_read (readback_tile[4]),
@@ -554,7 +586,7 @@ module wre_vstore (
     .result_data   (tile_res_data[607:576]),
     .load_write    (load_tile_write[4]),
     .load_word     (load_vmem_word),
-    .write_data    (load_vmem_data[191:128]),
+    .write_data    (load_vmem_data[1215:1152]),
     .bist_active   (bist_active[4]),
     .bist_data     (bist_data[4]),
     .bist_read     (bist_vmem_read[4]),
@@ -567,6 +599,7 @@ module wre_vstore (
 
   wre_vmem_bank u_bank19 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .fetch_read    (fetch_read[19]),
     .fetch_word    (fetch_read_word[139:133]),
     .readback_read (readback_tile[4]),
@@ -578,7 +611,7 @@ module wre_vstore (
     .result_data   (tile_res_data[639:608]),
     .load_write    (load_tile_write[4]),
     .load_word     (load_vmem_word),
-    .write_data    (load_vmem_data[255:192]),
+    .write_data    (load_vmem_data[1279:1216]),
     .bist_active   (bist_active[4]),
     .bist_data     (bist_data[4]),
     .bist_read     (bist_vmem_read[4]),
@@ -592,6 +625,7 @@ module wre_vstore (
   // Banks of tile 5
   wre_vmem_bank u_bank20 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .fetch_read    (fetch_read[20]),
     .fetch_word    (fetch_read_word[146:140]),
     .readback_read (readback_tile[5]),
@@ -603,7 +637,7 @@ module wre_vstore (
     .result_data   (tile_res_data[671:640]),
     .load_write    (load_tile_write[5]),
     .load_word     (load_vmem_word),
-    .write_data    (load_vmem_data[63:0]),
+    .write_data    (load_vmem_data[1343:1280]),
     .bist_active   (bist_active[5]),
     .bist_data     (bist_data[5]),
     .bist_read     (bist_vmem_read[5]),
@@ -616,6 +650,7 @@ module wre_vstore (
 
   wre_vmem_bank u_bank21 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .fetch_read    (fetch_read[21]),
     .fetch_word    (fetch_read_word[153:147]),
     .readback_read (readback_tile[5]),
@@ -627,7 +662,7 @@ module wre_vstore (
     .result_data   (tile_res_data[703:672]),
     .load_write    (load_tile_write[5]),
     .load_word     (load_vmem_word),
-    .write_data    (load_vmem_data[127:64]),
+    .write_data    (load_vmem_data[1407:1344]),
     .bist_active   (bist_active[5]),
     .bist_data     (bist_data[5]),
     .bist_read     (bist_vmem_read[5]),
@@ -640,6 +675,7 @@ module wre_vstore (
 
   wre_vmem_bank u_bank22 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .fetch_read    (fetch_read[22]),
     .fetch_word    (fetch_read_word[160:154]),
     .readback_read (readback_tile[5]),
@@ -651,7 +687,7 @@ module wre_vstore (
     .result_data   (tile_res_data[735:704]),
     .load_write    (load_tile_write[5]),
     .load_word     (load_vmem_word),
-    .write_data    (load_vmem_data[191:128]),
+    .write_data    (load_vmem_data[1471:1408]),
     .bist_active   (bist_active[5]),
     .bist_data     (bist_data[5]),
     .bist_read     (bist_vmem_read[5]),
@@ -664,6 +700,7 @@ module wre_vstore (
 
   wre_vmem_bank u_bank23 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .fetch_read    (fetch_read[23]),
     .fetch_word    (fetch_read_word[167:161]),
     .readback_read (readback_tile[5]),
@@ -675,7 +712,7 @@ module wre_vstore (
     .result_data   (tile_res_data[767:736]),
     .load_write    (load_tile_write[5]),
     .load_word     (load_vmem_word),
-    .write_data    (load_vmem_data[255:192]),
+    .write_data    (load_vmem_data[1535:1472]),
     .bist_active   (bist_active[5]),
     .bist_data     (bist_data[5]),
     .bist_read     (bist_vmem_read[5]),
@@ -689,6 +726,7 @@ module wre_vstore (
   // Banks of tile 6
   wre_vmem_bank u_bank24 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .fetch_read    (fetch_read[24]),
     .fetch_word    (fetch_read_word[174:168]),
     .readback_read (readback_tile[6]),
@@ -700,7 +738,7 @@ module wre_vstore (
     .result_data   (tile_res_data[799:768]),
     .load_write    (load_tile_write[6]),
     .load_word     (load_vmem_word),
-    .write_data    (load_vmem_data[63:0]),
+    .write_data    (load_vmem_data[1599:1536]),
     .bist_active   (bist_active[6]),
     .bist_data     (bist_data[6]),
     .bist_read     (bist_vmem_read[6]),
@@ -713,6 +751,7 @@ module wre_vstore (
 
   wre_vmem_bank u_bank25 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .fetch_read    (fetch_read[25]),
     .fetch_word    (fetch_read_word[181:175]),
     .readback_read (readback_tile[6]),
@@ -724,7 +763,7 @@ module wre_vstore (
     .result_data   (tile_res_data[831:800]),
     .load_write    (load_tile_write[6]),
     .load_word     (load_vmem_word),
-    .write_data    (load_vmem_data[127:64]),
+    .write_data    (load_vmem_data[1663:1600]),
     .bist_active   (bist_active[6]),
     .bist_data     (bist_data[6]),
     .bist_read     (bist_vmem_read[6]),
@@ -737,6 +776,7 @@ module wre_vstore (
 
   wre_vmem_bank u_bank26 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .fetch_read    (fetch_read[26]),
     .fetch_word    (fetch_read_word[188:182]),
     .readback_read (readback_tile[6]),
@@ -748,7 +788,7 @@ module wre_vstore (
     .result_data   (tile_res_data[863:832]),
     .load_write    (load_tile_write[6]),
     .load_word     (load_vmem_word),
-    .write_data    (load_vmem_data[191:128]),
+    .write_data    (load_vmem_data[1727:1664]),
     .bist_active   (bist_active[6]),
     .bist_data     (bist_data[6]),
     .bist_read     (bist_vmem_read[6]),
@@ -761,6 +801,7 @@ module wre_vstore (
 
   wre_vmem_bank u_bank27 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .fetch_read    (fetch_read[27]),
     .fetch_word    (fetch_read_word[195:189]),
     .readback_read (readback_tile[6]),
@@ -772,7 +813,7 @@ module wre_vstore (
     .result_data   (tile_res_data[895:864]),
     .load_write    (load_tile_write[6]),
     .load_word     (load_vmem_word),
-    .write_data    (load_vmem_data[255:192]),
+    .write_data    (load_vmem_data[1791:1728]),
     .bist_active   (bist_active[6]),
     .bist_data     (bist_data[6]),
     .bist_read     (bist_vmem_read[6]),
@@ -786,6 +827,7 @@ module wre_vstore (
   // Banks of tile 7
   wre_vmem_bank u_bank28 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .fetch_read    (fetch_read[28]),
     .fetch_word    (fetch_read_word[202:196]),
     .readback_read (readback_tile[7]),
@@ -797,7 +839,7 @@ module wre_vstore (
     .result_data   (tile_res_data[927:896]),
     .load_write    (load_tile_write[7]),
     .load_word     (load_vmem_word),
-    .write_data    (load_vmem_data[63:0]),
+    .write_data    (load_vmem_data[1855:1792]),
     .bist_active   (bist_active[7]),
     .bist_data     (bist_data[7]),
     .bist_read     (bist_vmem_read[7]),
@@ -810,6 +852,7 @@ module wre_vstore (
 
   wre_vmem_bank u_bank29 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .fetch_read    (fetch_read[29]),
     .fetch_word    (fetch_read_word[209:203]),
     .readback_read (readback_tile[7]),
@@ -821,7 +864,7 @@ module wre_vstore (
     .result_data   (tile_res_data[959:928]),
     .load_write    (load_tile_write[7]),
     .load_word     (load_vmem_word),
-    .write_data    (load_vmem_data[127:64]),
+    .write_data    (load_vmem_data[1919:1856]),
     .bist_active   (bist_active[7]),
     .bist_data     (bist_data[7]),
     .bist_read     (bist_vmem_read[7]),
@@ -834,6 +877,7 @@ module wre_vstore (
 
   wre_vmem_bank u_bank30 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .fetch_read    (fetch_read[30]),
     .fetch_word    (fetch_read_word[216:210]),
     .readback_read (readback_tile[7]),
@@ -845,7 +889,7 @@ module wre_vstore (
     .result_data   (tile_res_data[991:960]),
     .load_write    (load_tile_write[7]),
     .load_word     (load_vmem_word),
-    .write_data    (load_vmem_data[191:128]),
+    .write_data    (load_vmem_data[1983:1920]),
     .bist_active   (bist_active[7]),
     .bist_data     (bist_data[7]),
     .bist_read     (bist_vmem_read[7]),
@@ -858,6 +902,7 @@ module wre_vstore (
 
   wre_vmem_bank u_bank31 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .fetch_read    (fetch_read[31]),
     .fetch_word    (fetch_read_word[223:217]),
     .readback_read (readback_tile[7]),
@@ -869,7 +914,7 @@ module wre_vstore (
     .result_data   (tile_res_data[1023:992]),
     .load_write    (load_tile_write[7]),
     .load_word     (load_vmem_word),
-    .write_data    (load_vmem_data[255:192]),
+    .write_data    (load_vmem_data[2047:1984]),
     .bist_active   (bist_active[7]),
     .bist_data     (bist_data[7]),
     .bist_read     (bist_vmem_read[7]),

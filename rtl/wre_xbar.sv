@@ -25,6 +25,8 @@ module wre_xbar
   logic [TILES-1:0] valid_2;
   logic [TILES-1:0] east_2;
   logic [TILES-1:0] stage_clk;
+  logic select_enable;
+  logic select_clk;
 
   // Split each select by half
   // Tiles 0, 1, 4 and 5 (tile bit 1 clear) own the west banks, the others the east banks.
@@ -37,9 +39,20 @@ module wre_xbar
     assign half_index[4*t +: 4] = {select_bank[4], select_bank[2:0]};
   end
 
+  // Clock the select pipeline and the halves only while a select is on its way, and in reset
+  // The east flags stay on clk, because they follow the select bank in every cycle of the evaluation.
+  assign select_enable = core_rst | (|xbar_select_valid) | (|valid_1) | (|valid_2) | (|tile_opd_valid);
+
+  wre_clock_gate u_select_gate (
+    .clock       (clk),
+    .enable      (select_enable),
+    .test_enable (scan_en),
+    .gated_clock (select_clk)
+  );
+
   // West half: banks 0 to 7 and 16 to 23
   wre_xbar_half u_west (
-    .clk            (clk),
+    .clk            (select_clk),
     .core_rst       (core_rst),
     .scan_en        (scan_en),
     .bank_read_data ({bank_read_data[16*BANK_DATA_WIDTH +: HALF_WIDTH], bank_read_data[0 +: HALF_WIDTH]}),
@@ -50,7 +63,7 @@ module wre_xbar
 
   // East half: banks 8 to 15 and 24 to 31
   wre_xbar_half u_east (
-    .clk            (clk),
+    .clk            (select_clk),
     .core_rst       (core_rst),
     .scan_en        (scan_en),
     .bank_read_data ({bank_read_data[24*BANK_DATA_WIDTH +: HALF_WIDTH], bank_read_data[8*BANK_DATA_WIDTH +: HALF_WIDTH]}),
@@ -60,7 +73,7 @@ module wre_xbar
   );
 
   // Select pipeline
-  always_ff @(posedge clk) begin
+  always_ff @(posedge select_clk) begin
     if (core_rst) begin
       valid_1 <= '0;
       valid_2 <= '0;

@@ -42,7 +42,8 @@ module wre_xbar_half
     logic [BANK_DATA_WIDTH-1:0] selected;
     logic [BANK_DATA_WIDTH-1:0] stage_word;
 
-    assign choice = 16'd1 << index[t];
+    // Hold the select at zero while the stage does not load, so that the select logic stays still.
+    assign choice = load[t] ? 16'd1 << index[t] : 16'd0;
 
     always_comb begin
       selected = '0;

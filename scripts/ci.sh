@@ -58,7 +58,8 @@ step check-tile make report-clock-tile
 # The tile's remaining checks run beside the top's layout. They only read the tile's results, and no make call
 # among them refreshes a level's stamps, which the top's layout does for the tile's views.
 (
-    step check-scripts make test-check-floorplan test-measure test-equiv-bad test-flat-timing
+    step check-scripts make test-check-floorplan test-measure test-equiv-bad test-flat-timing check-gate-hold-checks \
+        test-gate-hold-checks
     step equivalence-tile make equiv-tile
     step early-tile signoff run signoff/wre_tile.toml -j 2 --early build/wre_tile/placed.def --out "$out/so-early-tile"
 ) &

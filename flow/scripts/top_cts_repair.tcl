@@ -21,6 +21,9 @@ foreach port $::env(TOP_SMALL_ROOT_PORTS) {
 # as before the tree.
 source $::env(FLOW_SCRIPTS)/top_cts_root.tcl
 
+# Delay padding of small buffers
+source $::env(FLOW_SCRIPTS)/top_cts_padding.tcl
+
 # Clock gates in the super-low threshold
 # A gate sits at the head of its branch and sees an earlier clock than the registers, whose mean arrival the port
 # budgets follow. Behind the root gate, ld_valid reached the load unit's beat gate 11.3 ps late at SS (run R19);
@@ -39,6 +42,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source $::env(FLOW_SCRIPTS)/top_cts_slew.tcl
 source $::env(FLOW_SCRIPTS)/top_tile_clock.tcl
 
 # Timing repair with the level's hold padding, the ports' buffers and inverters held through it

@@ -47,5 +47,22 @@ foreach port $::env(TOP_CLOCK_PORTS) {
 if {$moved == 0} {
     error "top clock root: no cell behind a clock port"
 }
+
+# Put the tree's first buffer behind each clock mux beside the mux.
+# In run R34 the tree builder put the core clock mux's first buffer 58 um away, and the mux's output read 64.6 ps of
+# slew at SS. Before the tree the muxes drive no tree buffer, so this does nothing then.
+foreach inst [$block getInsts] {
+    if {![string match *_clock_mux.u_cell [$inst getName]]} continue
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match clkbuf* [$load getName]]} continue
+        lassign [$inst getLocation] x y
+        $load setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+        $load setOrient [$inst getOrient]
+        $load setPlacementStatus PLACED
+        puts [format "Top clock root: %s beside clock mux %s at (%.2f, %.2f)" [$load getName] [$inst getName] \
+            [expr {$x / $microns}] [expr {$y / $microns}]]
+    }
+}
 detailed_placement
 check_placement

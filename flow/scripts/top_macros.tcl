@@ -157,6 +157,42 @@ for {set column 0} {$column < 4} {incr column} {
         $microns
 }
 
+# Fence the load data isolation cells of each tile in a strip of the spine below its memory column, just outside
+# the memories' halo. The placer would otherwise pull each cell towards the bank pins that it drives, and the bus
+# would switch on every beat up into all eight memory columns.
+set isolation_rows $::env(TOP_ISOLATION_ROWS)
+set isolation_cells {}
+foreach inst [$block getInsts] {
+    if {[regexp {^g_load_isolate\\?\[([0-7])\\?\]\.} [$inst getName] -> tile]} {
+        dict lappend isolation_cells $tile $inst
+    }
+}
+if {[dict size $isolation_cells] != 8} {
+    error "top macros: load data isolation cells found for [dict size $isolation_cells] tiles, not 8"
+}
+for {set tile 0} {$tile < 8} {incr tile} {
+    set column [expr {$tile % 4}]
+    set west [expr {$core_x + $row_end + $column * ($column_width + $channel)}]
+    set east [expr {$west + $column_width}]
+    if {$tile < 4} {
+        set top [on_sites [expr {$north_memory_y - $halo_y}] $row_height]
+        set bottom [expr {$top - $isolation_rows * $row_height}]
+    } else {
+        set bottom [up_to_sites [expr {$south_memory_top + $halo_y}] $row_height]
+        set top [expr {$bottom + $isolation_rows * $row_height}]
+    }
+    set region [odb::dbRegion_create $block load_isolate_$tile]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {round($west * $microns)}] [expr {round(($core_y + $bottom) * $microns)}] \
+        [expr {round($east * $microns)}] [expr {round(($core_y + $top) * $microns)}]
+    set group [odb::dbGroup_create $region load_isolate_$tile]
+    foreach inst [dict get $isolation_cells $tile] {
+        $group addInst $inst
+    }
+    puts [format "Top load isolation: tile %d, %d cells in %.3f to %.3f x %.3f to %.3f um" $tile \
+        [llength [dict get $isolation_cells $tile]] $west $east [expr {$core_y + $bottom}] [expr {$core_y + $top}]]
+}
+
 puts [format "Top bands (um from the core's south-west corner): tiles %.3f x %.3f, columns of %.3f with vector bank\
     gaps of %.3f, channels of %.3f, row ends of %.3f" $tile_width $tile_height $column_width $vmem_gap $channel $row_end]
 puts [format "  south tile row %.3f to %.3f, south memory row to %.3f, spine %.3f to %.3f (%.3f high),\

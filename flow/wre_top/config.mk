@@ -55,6 +55,8 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
 # stays as narrow as the rows' own.
 export MACRO_PLACE_HALO = 2 2
 export TOP_TILE_CHANNEL = 10
+# Rows of the spine's strip below each memory column that hold a tile's 256 load data isolation cells
+export TOP_ISOLATION_ROWS = 4
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/top_tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 FLOORPLAN_MORE_SCRIPTS = $(FLOW_SCRIPTS)/top_bumps.tcl $(FLOW_SCRIPTS)/top_outline.tcl
@@ -102,13 +104,22 @@ export CTS_ARGS = -max_skew 30 -max_slew 50 -distance_between_buffers 60 -buf_li
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_root.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_repair.tcl
+# The tree's delay padding, a buffer with one buffer load nearby, becomes a BUFx2 of its threshold after the tree
+# (flow/scripts/top_cts_padding.tcl).
+export TOP_CLOCK_PADDING_MASTERS = $(CTS_BUFFERS)
+export TOP_CLOCK_PADDING_DISTANCE = 15
+export TOP_CLOCK_PADDING_CELL = BUFx2
+# Tree buffers whose nets read over the target at the estimate go a size up in their threshold
+# (flow/scripts/top_cts_slew.tcl).
+export TOP_CLOCK_SLEW_SIZES = BUFx2 BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24
+export TOP_CLOCK_SLEW_TARGET = 50
 export TOP_CLOCK_GATE_CELL = ICGx1_ASAP7_75t_SL
 # The root buffers behind the core and shift clock ports are small, for the slew on the ports' long wires. A small
 # root on every clock (CTS -root_buf) also moved the tiles' shift clocks and doubled the hold misses at global
 # route (run R13f).
 export TOP_SMALL_ROOT_PORTS = clk scan_clk_g4
 export TOP_SMALL_ROOT_BUFFER = BUFx4_ASAP7_75t_SL
-CTS_MORE_SCRIPTS = $(FLOW_SCRIPTS)/cts_repair.tcl $(FLOW_SCRIPTS)/top_tile_clock.tcl $(PROJECT_ROOT)/tools/hold_padding.tcl \
+CTS_MORE_SCRIPTS = $(FLOW_SCRIPTS)/top_cts_padding.tcl $(FLOW_SCRIPTS)/top_cts_slew.tcl $(FLOW_SCRIPTS)/cts_repair.tcl $(FLOW_SCRIPTS)/top_tile_clock.tcl $(PROJECT_ROOT)/tools/hold_padding.tcl \
     $(FLOW_SCRIPTS)/top_port_cells.tcl
 # The tiles take the core clock ahead of the root gate, and the tree left their registers 18.4 ps ahead of the top's
 # at SS and 13.8 ps at FF (run R19b). A delay cell from this list goes ahead of each tile's clock pin where one

@@ -311,7 +311,7 @@ gates, the scan and test enables of the new gates, the idle wake-up and the skew
      - serious
      - Measure each attempt at sign-off; commit a reserve only on that measurement.
      - ``scripts/measure_power.py`` on the sustained workload before and after
-     - open
+     - taken: every step of the fourth attempt was measured after routing (runs R33 to R37)
    * - P-R5
      - P4 judged at the tree stage: the routing stage's estimate overstates clock delays by 6 to 8%, and small
        padding cells track the registers' buffers less well between SS and FF (12 to 20 ps on 300 ps of padding),
@@ -320,7 +320,7 @@ gates, the scan and test enables of the new gates, the idle wake-up and the skew
      - Judge P4 after routing, in flat timing at SS and FF, hold first, and resize padding in a hook after the tree
        rather than change the tree's buffer list.
      - flat timing; clock reports; top sign-off hold; hold-buffer report
-     - open; P4 is not in the first attempt
+     - taken as P7 of the fourth attempt: flat hold +6.1 ps at FF, skew 82.5 ps at SS, hold buffers 1.29% (R36)
    * - P-R6
      - P2 does not name its registers: 120 of the 247 BIST registers are tile stages at eight places on the die, which
        one gate cannot serve.
@@ -336,14 +336,16 @@ gates, the scan and test enables of the new gates, the idle wake-up and the skew
        clears the slot and the bench sees it. The other enables are small local terms. Mutants run at both levels
        with three seeds before release.
      - sign-off mutants at both levels
-     - hold term dropped in the attempt's RTL; mutants not yet run
+     - P1 is in no release; on the fourth attempt's RTL the top's mutants pass with release 1.2's four survivors
+       (R35), with one seed, not three
    * - P-R8
      - Nothing in the plan shows that each change keeps every register's value at every cycle: the reference model is
        port-level, and equivalence after layout compares the netlist with the new RTL.
      - minor
      - Prove each changed module sequentially equivalent to its release-1.2 RTL, clock gates read as enables.
      - a proof run recorded in the runs
-     - open
+     - open: the gate hold check (``make sim-gate-hold``) compares every register behind each new gate with a copy
+       whose gates stay open, over every bench run, which is a simulation and not a proof
    * - P-R9
      - At placement there is no clock tree, so the tree's share of each change does not show there.
      - minor
@@ -398,7 +400,7 @@ gates, the scan and test enables of the new gates, the idle wake-up and the skew
      - The plan's clock and floorplan sections and the integration notes describe the unit gates, the nested
        gates and the isolation strips.
      - the documents
-     - fixed with the release of the attempt
+     - fixed: the plan's clock and floorplan sections and the integration notes
    * - P-R16
      - P5's upper estimate is 93% of the whole write-data network's power, although the trunk from the load unit to
        the eight strips still switches on every beat.

@@ -260,10 +260,16 @@ slew at SS is 53.4 ps, at the scan clock input of its test clock mux (run R17).
 
 In the top, one test clock mux selects ``scan_clk_g4`` or ``clk`` for the top's core registers, and a second selects
 ``scan_clk_g4`` or ``hclk`` for the AHB side. The core clock (``core_clock``) then drives one root clock gate
-(``u_core_gate``), and its output ``core_clock_gated`` clocks every core register of the top, every SRAM clock pin and
-the clock gates on the wide register groups: the scheduler's word registers for each tile, the crossbar stages, the
-load and readback data registers and the job descriptor registers. The tiles take ``clk`` directly and keep their
-own root gates. Every clock gate at both levels takes ``scan_en`` on its test enable, so every chain shifts.
+(``u_core_gate``), and its output ``core_clock_gated`` clocks every SRAM clock pin, the core registers of the top
+that load on most cycles, and the clock gates of the rest. Gates on the wide register groups serve the scheduler's
+word registers for each tile, the crossbar stages, the load and readback data registers and the job descriptor
+registers. Unit gates serve the quiet control registers: the BIST unit, the BIST stages of the tiles with the compare
+flags of the SRAM wrappers, the scheduler's job state, its evaluation registers with the program counters and the
+arbiter, the crossbar's select pipeline, the store's readback request stage and the load unit's framing and write
+strobes. Each unit gate is open in reset and while its unit has work in hand (see the integration notes for the
+terms). The scheduler's word and arbiter gates and the crossbar's stage gates sit below the evaluation and select
+gates, two deep under the root gate. The tiles take ``clk`` directly and keep their own root gates. Every clock gate
+at both levels takes ``scan_en`` on its test enable, so every chain shifts.
 
 A small set of registers stays on ``core_clock``, because it must run while the core sleeps:
 
@@ -312,8 +318,9 @@ later than ``core_rst`` itself. ``scan_en`` holds the gate open in shift. No pat
 Behind the root gate the other clock gates of the top are clocked about 215 ps ahead of the registers' mean arrival,
 from which the port budgets count. With the regular-threshold gate and its 67 ps of enable setup, the path from
 ``ld_valid`` into the load unit's beat gate missed setup at SS by 11.3 ps (run R19). Every clock gate of the top is
-therefore the super-low-threshold ICGx1, whose enable setup is 24 ps shorter. In the released top the 45 clock gate
-enables have a worst setup slack of +20.9 ps at SS in the flow's final report (run R25; +23.0 ps in R21e).
+therefore the super-low-threshold ICGx1, whose enable setup is 24 ps shorter. Release 1.2's 45 clock gate enables
+had a worst setup slack of +20.9 ps at SS in the flow's final report (run R25). Release 1.3 has 52 gates, and
+sign-off's gating checks pass with its setup checks.
 
 The top's clock tree balances the tiles' clock pins, which carry each tile's own insertion delay, against the top's
 registers, because core clock skew must stay within 120 ps across the hierarchy, between any two registers of the
@@ -476,6 +483,14 @@ modulo 10.8 um, the phase that routed clean in run R8. The 10.8 um is the common
 tracks and the 5.4 um straps. At other phases the router left spacing markers on M4 at the vector banks' pins, in the
 columns whose pin edges fell near a strap pair (run R13a). The west row end is therefore 18.954 um wide and the east
 one 23.352 um, and column ``c`` starts at 18.954 + 87.706 ``c`` um.
+
+The load unit's write data runs along the spine from its west end and branches north and south into each column's
+memory row. Each tile's branch passes through 256 AND cells (``g_load_isolate``) that the one-hot write select of the
+load unit enables, so that only the branch of the tile being written switches. The floorplan fences each tile's cells
+in a strip of four rows of the spine, across its column and just outside the memory row's halo: tiles 0 to 3 at
+217.35 to 218.43 um and tiles 4 to 7 at 164.70 to 165.78 um from the core's south edge. Left to the placer, each
+cell would move towards the bank pins that it drives, and the bus would switch into all eight memory rows on every
+beat.
 
 Pins
 ~~~~

@@ -169,3 +169,71 @@ ports see nothing of them.
 P5 to P7 go in together. P8 is laid out beside them as a variant, and the release takes it only if it keeps every
 target. The gate checker (``make sim-gate-hold``) runs every bench run with a second copy of the top whose new gates
 stay open, and compares every register behind each gate at each edge.
+
+Result of the fourth attempt
+----------------------------
+
+The attempt was laid out in steps (runs R33 to R37). Two parts of the plan were changed on the way. P7 swaps only a
+buffer whose load is another buffer, since a BUFx2 on an SRAM's clock pin broke the slew limit (R33). The readback
+unit's gate and the AND on its buffer's input were taken out again (R36): the gate clocked the registers on the
+``wf_ready`` path 96 ps ahead of the reference, and flat timing missed setup there by 3.6 ps (R35). P8 saved another
+0.41 mW but raised the hold buffers from 1.37% to 3.54% of the top's cell area (R35b), so it is not taken. The flow
+also gained two hooks that the new tree needed: the first buffer behind each clock mux stands beside the mux, and a
+tree buffer whose net reads over 50 ps at the estimate goes a size up.
+
+The table gives the engine's full-load standard-cell power on the sustained workload, before (release 1.2, release
+run R28) and after (R36), by part. The tile is unchanged and counts eight times. Leakage is included in each part and
+is also given on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (mW)
+     - Tile
+     - Top, release 1.2
+     - Top, R36
+     - Engine, release 1.2
+     - Engine, R36
+   * - Clock network: tree buffers, muxes and gates
+     - 0.264
+     - 8.609
+     - 6.167
+     - 10.72
+     - 8.28
+   * - Registers, clock pins included
+     - 0.990
+     - 4.755
+     - 3.561
+     - 12.67
+     - 11.48
+   * - Logic
+     - 0.405
+     - 3.866
+     - 2.524
+     - 7.11
+     - 5.76
+   * - Repair buffers
+     - 0.476
+     - 4.610
+     - 3.923
+     - 8.42
+     - 7.73
+   * - Total
+     - 2.136
+     - 21.841
+     - 16.175
+     - 38.93
+     - 33.26 (85.4%)
+   * - Of which leakage
+     - 0.007
+     - 0.139
+     - 0.193
+     - 0.196
+     - 0.250
+
+The largest single step is P5 (2.25 mW, R33 against R33c): the trunk of the write data still switches on every beat,
+but seven of the eight branches into the memory columns and their SRAM pins stay still. The unit gates of P6 took
+about 2.3 mW, half from the registers' clock pins and half from the tree below them (R33c against R36), and P2, P3
+and P7 together 1.15 mW (release 1.2 against R33). Leakage rose by
+0.054 mW, since timing repair used more super-low-threshold cells on the new paths through the isolation cells; it
+stays under 1% of the top's power.

@@ -32,6 +32,7 @@
   "bench": {
     "top": "wre_top_tb",
     "files": [
+      "rtl/wre_isolate.sv",
       "rtl/wre_sync.sv",
       "rtl/wre_reset_sync.sv",
       "rtl/wre_core_gate.sv",

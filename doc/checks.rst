@@ -132,6 +132,19 @@ four-state run from unknown state in which no control output may stay unknown af
 capture runs with a 1 shifted into the root clock gate's enable register, and on each of the top's own chains at
 least one flip-flop clocked through that gate (traced in the netlist) must change in the capture.
 
+Clock gate hold
+---------------
+
+``make sim-gate-hold`` runs every run of the top's testbench on the RTL with a second copy of the top beside it, on
+the same inputs, whose unit clock gates are held open from the end of the first reset. After every clock edge it
+compares every register behind each unit gate, and every output, between the two copies. A difference at an edge
+where the gate was closed means that the gate held a register that would have changed, and the run fails. The
+workload runs a second time to print each gate's closed share in its steady window. ``scripts/gate_hold_checks.py``
+writes the checker, ``tb/wre_gate_hold_checks.sv``, from the RTL: it follows each gate's output through the modules
+and collects the registers clocked by it. ``make check-gate-hold-checks`` fails when the committed checker differs
+from the one that the RTL gives. The registers start at 0 in both copies, so a gate that misses a term only at power-up
+is found only by the reset tests, and the reference holds the same isolation cells as the design.
+
 Tests
 -----
 
@@ -178,6 +191,12 @@ Each script must fail on the bad inputs in ``tests/cases/`` with the line shown.
    * - ``netlist_root_gate_closed.sed`` (``make test-netlist-sims``)
      - the top's root clock gate with its enable tied low
      - ``root gate capture wre_top: FAIL, 4 of 4 top chains failed``
+   * - ``gate_hold_beat_valid_missed.sed`` (``make test-gate-hold``)
+     - the load unit's gate enable without ``beat_valid``
+     - ``a register behind u_load.u_control_gate differs from the reference (gate closed at the edge)``
+   * - ``gate_hold_checks_extra_register.sed`` (``make test-gate-hold-checks``)
+     - one more register behind the load unit's gate than the committed checker lists
+     - ``FAIL, u_load.write_program is behind u_load.u_control_gate``
 
 Limits
 ------

@@ -1,8 +1,14 @@
 # Timing repair after placement
 
 # Repair setup on placement estimates, with ideal clocks, and legalize again.
+# The ports' buffers and inverters are held through the repair, which in run R38 took ld_valid's input buffer away
+# and put a gate of the load unit straight on the port.
 estimate_parasitics -placement
+set ::env(PORT_CELLS) hold
+source $::env(FLOW_SCRIPTS)/top_port_cells.tcl
 repair_timing -setup -repair_tns 100
+set ::env(PORT_CELLS) release
+source $::env(FLOW_SCRIPTS)/top_port_cells.tcl
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -87,6 +87,7 @@ export PLACE_DENSITY = 0.45
 # The stock placement stage repairs only slew and capacitance; the top's spine paths need timing repair before the
 # tree to be judged at placement.
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+PLACE_MORE_SCRIPTS = $(FLOW_SCRIPTS)/top_port_cells.tcl
 
 # Clock tree
 # Estimate clock wires as M5, where the tree is routed, in every stage from here on.

@@ -182,7 +182,7 @@ also gained two hooks that the new tree needed: the first buffer behind each clo
 tree buffer whose net reads over 50 ps at the estimate goes a size up.
 
 The table gives the engine's full-load standard-cell power on the sustained workload, before (release 1.2, release
-run R28) and after (R36), by part. The tile is unchanged and counts eight times. Leakage is included in each part and
+run R28) and after (release 1.3, the layout of run R39), by part. The tile is unchanged and counts eight times. Leakage is included in each part and
 is also given on its own.
 
 .. list-table::
@@ -191,49 +191,50 @@ is also given on its own.
    * - Part (mW)
      - Tile
      - Top, release 1.2
-     - Top, R36
+     - Top, release 1.3
      - Engine, release 1.2
-     - Engine, R36
+     - Engine, release 1.3
    * - Clock network: tree buffers, muxes and gates
      - 0.264
      - 8.609
-     - 6.167
+     - 6.198
      - 10.72
-     - 8.28
+     - 8.31
    * - Registers, clock pins included
      - 0.990
      - 4.755
-     - 3.561
+     - 3.661
      - 12.67
-     - 11.48
+     - 11.58
    * - Logic
      - 0.405
      - 3.866
-     - 2.524
+     - 2.592
      - 7.11
-     - 5.76
+     - 5.83
    * - Repair buffers
      - 0.476
      - 4.610
-     - 3.923
+     - 3.899
      - 8.42
-     - 7.73
+     - 7.71
    * - Total
      - 2.136
      - 21.841
-     - 16.175
+     - 16.350
      - 38.93
-     - 33.26 (85.4%)
+     - 33.44 (85.9%)
    * - Of which leakage
      - 0.007
      - 0.139
-     - 0.193
+     - 0.204
      - 0.196
-     - 0.250
+     - 0.261
 
 The largest single step is P5 (2.25 mW, R33 against R33c): the trunk of the write data still switches on every beat,
 but seven of the eight branches into the memory columns and their SRAM pins stay still. The unit gates of P6 took
 about 2.3 mW, half from the registers' clock pins and half from the tree below them (R33c against R36), and P2, P3
 and P7 together 1.15 mW (release 1.2 against R33). Leakage rose by
-0.054 mW, since timing repair used more super-low-threshold cells on the new paths through the isolation cells; it
-stays under 1% of the top's power.
+0.065 mW, since timing repair used more super-low-threshold cells on the new paths through the isolation cells; it
+stays under 1.3% of the top's power. The release's layout (R39) holds the ports' buffers through the placement repair,
+which cost 0.18 mW of hold padding against R36.

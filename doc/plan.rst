@@ -710,5 +710,6 @@ top's root gate closes 9 cycles after the core's last activity and stops the top
 SRAM clock pins (see "Clock structure"). What remains clocked while idle is the free part of the core tree up to the
 root gate and the tiles' root gates, the few registers listed there, and the AHB side. The figure is measured by
 two power runs, with activity from test=idle and from test=workload. The SRAMs' 4 mW each is outside this target.
-In the release run (R28) the engine's standard cells draw 38.93 mW at full load and 2.352 mW idle (6.0%), the top's
-cells 21.84 and 2.25 mW of that; the top's macros, its 40 SRAMs and eight tiles, add 178.5 mW at full load.
+In the release run of release 1.3 (R40) the engine's standard cells draw 33.43 mW at full load and 1.722 mW idle
+(5.2%), the top's cells 16.35 and 1.62 mW of that; the top's macros, its 40 SRAMs and eight tiles, add 178.6 mW at full
+load. Release 1.2 drew 38.93 mW (R28).

@@ -25,17 +25,17 @@ wre_top,bench_shift_end_ns,2073
 wre_top,bench_shift_start_ns,65
 wre_top,bench_steady_end_ns,3215
 wre_top,bench_steady_start_ns,1012
-wre_top,cell_area_um2,6973.12
+wre_top,cell_area_um2,7227.29
 wre_top,core_area_um2,146789
 wre_top,die_area_um2,148448
-wre_top,excepted_endpoints,15344
+wre_top,excepted_endpoints,15382
 wre_top,exceptions,17
-wre_top,hold_slack_ns,0.003214
+wre_top,hold_slack_ns,0.000847
 wre_top,max_delays_ns,0.714
 wre_top,multicycles,3
 wre_top,period_ns,0.714
-wre_top,power_mw,200.378
-wre_top,setup_slack_ns,0.015677
-wre_top,synth_cells,37136
-wre_top,timed_endpoints,55997
-wre_top,wire_length_um,1.59978e+06
+wre_top,power_mw,194.926
+wre_top,setup_slack_ns,0.01992
+wre_top,synth_cells,39591
+wre_top,timed_endpoints,56058
+wre_top,wire_length_um,1.75151e+06

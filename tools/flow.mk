@@ -157,8 +157,9 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
-PLACE_SETTINGS = LAYOUT_DONT_USE SCAN_CHAIN_PORTS SCAN_PORT_EDGE SCAN_EARLY_CLOCK_ROOT
-PLACE_SCRIPTS = $(PRE_IO_PLACEMENT_TCL) $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(POST_DETAIL_PLACE_TCL) $(PLACE_MORE_SCRIPTS)
+PLACE_SETTINGS = LAYOUT_DONT_USE SCAN_CHAIN_PORTS SCAN_PORT_EDGE SCAN_EARLY_CLOCK_ROOT SPARE_REACH TOP_BEAT_GATE TOP_BEAT_GATE_X
+PLACE_SCRIPTS = $(PRE_IO_PLACEMENT_TCL) $(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(SPARE_PLAN_SCRIPT) $(POST_GLOBAL_PLACE_SKIP_IO_TCL) \
+    $(POST_DETAIL_PLACE_TCL) $(PLACE_MORE_SCRIPTS)
 
 $(STAMPS)/place: $(RESULTS)/2_floorplan.odb FORCE
 	$(call refresh_stamp,$@,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(PLACE_SCRIPTS),$(call stage_settings,place,$(PLACE_SETTINGS)))
@@ -385,11 +386,12 @@ picture: $(LEVEL_DIR)/placed.def
 # Draw the routed level.
 picture-routed: $(REPORTS)/routed.png
 
-$(REPORTS)/routed.png: $(FINAL_DIR)/$(DESIGN_NAME).def
+$(REPORTS)/routed.png: $(FINAL_DIR)/$(DESIGN_NAME).def $(FLOW_SCRIPTS)/save_routed_picture.tcl
 	@QT_QPA_PLATFORM=offscreen LEF_FILES="$(CELL_LEFS) $(MACRO_LEFS)" DEF_FILE=$< IMAGE_FILE=$@ \
+	    SPARE_IMAGE_FILE=$(REPORTS)/spares.png \
 	    $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/save_routed_picture.tcl >$(REPORTS)/routed_picture.log 2>&1 \
 	    || { tail -n 20 $(REPORTS)/routed_picture.log; exit 1; }
-	@echo "picture in $@"
+	@echo "pictures in $@ and $(REPORTS)/spares.png"
 
 # Hold the placed level and its settings to the floorplan targets.
 FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --lef $(CELL_LEFS) $(MACRO_LEFS) \

@@ -30,6 +30,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
+# Spare cells
+# Clusters go in before the first global placement, so that the design places round them. SPARE_REACH is the
+# farthest that any standard cell may lie from a cluster, in um, set by each level.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/spare_cells.tcl
+SPARE_PLAN_SCRIPT = $(PROJECT_ROOT)/scripts/spare_plan.py
+
 # Clock tree
 # Sign-off's limit on the slew at every pin of a clock tree at the typical corner
 CLOCK_SLEW_LIMIT = 60

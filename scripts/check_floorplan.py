@@ -50,6 +50,7 @@ UTILIZATION_WINDOW = {"placed": (8.0, 6.0), "final": (2.0, 2.0)}
 BUFFERS = re.compile(r"^(BUF|HB)")
 INVERTERS = re.compile(r"^(INV|CKINV)")
 SCAN_CELLS = re.compile(r"^SDF")
+TIES = re.compile(r"^TIE(HI|LO)")
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
@@ -197,7 +198,16 @@ def check_scan(layout, target, check):
               + ("" if entered and left else f" ({'enters' if entered else 'does not enter'}, "
                                                f"{'leaves' if left else 'does not leave'})"))
 
-    scan_cells = {name for name, master in masters.items() if SCAN_CELLS.match(master)}
+    # Spare scan cells stay off the chains, with every input on their cluster's tie cells.
+    all_scan_cells = {name for name, master in masters.items() if SCAN_CELLS.match(master)}
+    tie_driven = {net for net, connections in layout["nets"].items()
+                  if any(inst.startswith("spare_") and TIES.match(masters.get(inst, "")) for inst, pin in connections)}
+    spares = {name for name in all_scan_cells if name.startswith("spare_")
+              and all(net_of.get((name, pin)) in tie_driven for pin in ("D", "SI", "SE", "CLK"))}
+    if any(name.startswith("spare_") for name in all_scan_cells):
+        check(len(spares) == sum(name.startswith("spare_") for name in all_scan_cells),
+              f"every spare scan cell is off the chains with its inputs tied ({len(spares)} spare scan cells)")
+    scan_cells = all_scan_cells - spares
     chained = set()
     for scan_in, scan_out in target["scan_chains"]:
         net = net_of.get(("PIN", scan_in))

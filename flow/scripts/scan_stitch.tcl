@@ -7,6 +7,7 @@ set microns [expr {double([$block getDbUnitsPerMicron])}]
 set flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     set box [$inst getBBox]
     lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}] \
         [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]]

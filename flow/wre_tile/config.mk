@@ -27,6 +27,9 @@ export IO_PLACER_V = M5
 # tile over its routing capacity at global route.
 export PLACE_DENSITY = 0.76
 
+# Spare cells within 20 um of every standard cell
+export SPARE_REACH = 20
+
 # Clock tree
 # Estimate clock wires as M5, where the tree is routed, in every stage from here on.
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl

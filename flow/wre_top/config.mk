@@ -87,7 +87,13 @@ export PLACE_DENSITY = 0.45
 # The stock placement stage repairs only slew and capacitance; the top's spine paths need timing repair before the
 # tree to be judged at placement.
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
-PLACE_MORE_SCRIPTS = $(FLOW_SCRIPTS)/top_port_cells.tcl
+PLACE_MORE_SCRIPTS = $(FLOW_SCRIPTS)/top_port_cells.tcl $(FLOW_SCRIPTS)/spare_cells.tcl
+
+# Spare cells within 30 um of every standard cell, placed after the load unit's beat gate
+export SPARE_REACH = 30
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_beat_gate.tcl
+export TOP_BEAT_GATE = u_load.u_beat_gate.u_cell
+export TOP_BEAT_GATE_X = 50
 
 # Clock tree
 # Estimate clock wires as M5, where the tree is routed, in every stage from here on.
@@ -143,8 +149,10 @@ export HOLD_SLACK_MARGIN = 6
 export HOLD_PADDING = none
 # Setup margin of the routed repair: its extraction read the routed top's worst setup 13.2 ps better than sign-off's
 # (+3.2 against -10.0 ps, run R13e), and 0.5 ps better in R21c (+10.5 against +10.0 ps). At 15 ps the repair kept
-# hold at SRAM inputs at +1.8 ps rather than spend setup slack under that margin (R21c).
-export ROUTED_SETUP_MARGIN = 10
+# hold at SRAM inputs at +1.8 ps rather than spend setup slack under that margin (R21c). With the spare cells it read
+# +10.9 ps where the final report read -3.7 ps, on ld_data inputs into the load unit's beat registers (R41b), and
+# +20.7 ps against -0.6 ps at a margin of 20 ps (R41c), whose delay cells behind weak port buffers read slower there.
+export ROUTED_SETUP_MARGIN = 30
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_setup.tcl

@@ -144,9 +144,12 @@ equiv-latest:
 	@$(MAKE) --no-print-directory -f tools/equivalence.mk BUILD_DIR=$(BUILD_DIR) EQUIV_LEVEL=$(LEVEL) \
 	    equiv-stage-$(EQUIV_LATEST)
 
-# A copy of the synthesized netlist with one gate's function changed must fail with exit code 1.
+# A copy of the synthesized netlist with one gate's function changed must fail with exit code 1, and a copy in which
+# one design inverter is named as a spare must be refused before the proof.
 EQUIV_BAD_DIR = $(EQUIV_DIR)/test-bad-netlist
 EQUIV_BAD_SUMMARY = $(EQUIV_DIR)/synth-bad-summary.txt
+
+EQUIV_SPARE_BAD_DIR = $(EQUIV_DIR)/test-bad-spare
 
 equiv-test-bad:
 	@test -f $(SYNTH_NETLIST) || { echo "test-equiv-bad: FAIL, $(SYNTH_NETLIST) is missing; run the synthesis first"; exit 1; }
@@ -162,5 +165,17 @@ equiv-test-bad:
 	    || { echo "test-equiv-bad: FAIL, the check did not end with exit code 1 (not equivalent)"; \
 	         cat $(EQUIV_BAD_SUMMARY) 2>/dev/null; exit 1; }
 	@echo "test-equiv-bad: PASS, the changed netlist was found not equivalent (exit code 1)"
+	@mkdir -p $(EQUIV_SPARE_BAD_DIR)
+	sed -f tests/cases/equiv_spare_drives_logic.sed $(SYNTH_NETLIST) >$(EQUIV_SPARE_BAD_DIR)/$(DESIGN_NAME).v
+	@changed=$$(diff $(SYNTH_NETLIST) $(EQUIV_SPARE_BAD_DIR)/$(DESIGN_NAME).v | grep -c '^>'); \
+	if [ "$$changed" -ne 1 ]; then echo "test-equiv-bad: FAIL, the spare sed script changed $$changed lines, not 1"; exit 1; fi
+	@if $(MAKE) --no-print-directory -f tools/equivalence.mk BUILD_DIR=$(BUILD_DIR) EQUIV_LEVEL=$(LEVEL) \
+	    EQUIV_NETLIST=$(EQUIV_SPARE_BAD_DIR)/$(DESIGN_NAME).v EQUIV_NAME=synth-spare-bad equiv-stage-synth \
+	    >$(EQUIV_SPARE_BAD_DIR)/check.log 2>&1; then \
+	    echo "test-equiv-bad: FAIL, the netlist with a spare that drives design logic passed"; exit 1; fi
+	@grep "FAIL" $(EQUIV_SPARE_BAD_DIR)/check.log
+	@grep -q "FAIL, .*the spare spare_c900_inv0 drives" $(EQUIV_SPARE_BAD_DIR)/check.log \
+	    || { echo "test-equiv-bad: FAIL, the spare check did not name the spare that drives design logic"; exit 1; }
+	@echo "test-equiv-bad: PASS, the netlist with a spare that drives design logic was refused before the proof"
 
 endif

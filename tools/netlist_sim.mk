@@ -23,8 +23,8 @@ NETSIM_SRAMS = -v $(NETSIM_INSTRUCTION_MODEL) -v $(NETSIM_VECTOR_MODEL)
 # A run of a bad input writes into its own folder.
 NETSIM_VARIANT ?=
 
-.PHONY: netsim-cells netlist-top-placed sim-chains-tile sim-chains-top sim-bist-top sim-reset-x-tile \
-    sim-reset-x-top sim-netlists test-netlist-sims
+.PHONY: netsim-cells netlist-top-placed sim-chains-tile sim-chains-top sim-chains-flush-top sim-unit-gates-top \
+    sim-bist-top sim-reset-x-tile sim-reset-x-top sim-netlists test-netlist-sims
 
 # ==== Cell models
 
@@ -99,6 +99,7 @@ NETSIM_CHAIN_TOP_BENCH ?= tb/netlist/wre_net_chains_top_tb.sv
 sim-chains-tile: $(NETSIM_MODELS)
 	@$(call netsim_need,$(NETSIM_TILE_NETLIST),$@)
 	@mkdir -p $(NETSIM_DIR)/chains-tile$(NETSIM_VARIANT)
+	@rm -f $(NETSIM_DIR)/chains-tile$(NETSIM_VARIANT)/chains.svh
 	@status=0; \
 	$(NETSIM_PYTHON) scripts/trace_chains.py --level tile --out $(NETSIM_DIR)/chains-tile$(NETSIM_VARIANT)/chains.svh \
 	    $(NETSIM_TILE_NETLIST) || status=1; \
@@ -107,10 +108,19 @@ sim-chains-tile: $(NETSIM_MODELS)
 	    $(NETSIM_CHAIN_BENCH) $(NETSIM_CHAIN_TILE_BENCH) +incdir+$(NETSIM_DIR)/chains-tile$(NETSIM_VARIANT) \
 	    -v $(NETSIM_TILE_NETLIST),chain flush wre_tile)
 
-sim-chains-top: $(NETSIM_MODELS)
+# The top's chain check is the flush with the root gate's capture, then the unit gates' captures.
+sim-chains-top:
+	@failed=""; \
+	$(NETSIM_MAKE) sim-chains-flush-top || failed="$$failed sim-chains-flush-top"; \
+	$(NETSIM_MAKE) sim-unit-gates-top || failed="$$failed sim-unit-gates-top"; \
+	if [ -n "$$failed" ]; then echo "sim-chains-top: FAIL:$$failed"; exit 1; fi; \
+	echo "sim-chains-top: PASS"
+
+sim-chains-flush-top: $(NETSIM_MODELS)
 	@$(call netsim_need,$(NETSIM_TILE_NETLIST),$@)
 	@$(call netsim_need,$(NETSIM_TOP_NETLIST),$@)
 	@mkdir -p $(NETSIM_DIR)/chains-top$(NETSIM_VARIANT)
+	@rm -f $(NETSIM_DIR)/chains-top$(NETSIM_VARIANT)/chains.svh
 	@status=0; \
 	$(NETSIM_PYTHON) scripts/trace_chains.py --level top --tile-netlist $(NETSIM_TILE_NETLIST) \
 	    --out $(NETSIM_DIR)/chains-top$(NETSIM_VARIANT)/chains.svh $(NETSIM_TOP_NETLIST) || status=1; \
@@ -118,6 +128,31 @@ sim-chains-top: $(NETSIM_MODELS)
 	$(call netsim_simulate,chains-top$(NETSIM_VARIANT),wre_net_chains_top_tb, \
 	    $(NETSIM_CHAIN_BENCH) $(NETSIM_CHAIN_TOP_BENCH) +incdir+$(NETSIM_DIR)/chains-top$(NETSIM_VARIANT) \
 	    -v $(NETSIM_TOP_NETLIST) -v $(NETSIM_TILE_NETLIST) $(NETSIM_SRAMS),chain flush wre_top)
+
+# Unit gates: every clock gate of the top but the root gate. The tracer chooses, with a SAT solver on the cells'
+# functions, the shifted state (and where needed the functional inputs) of each capture that opens a set of gates and
+# changes a flip-flop behind each. The testbench loads the top's own chains, captures, and unloads, and each gate
+# passes when its enable was 1 at the edge and a flip-flop behind it left its shifted value.
+NETSIM_UNIT_BENCH ?= tests/netlist/wre_net_unit_gates_top_tb.sv
+NETSIM_LIBERTY = $(foreach kind,AO INVBUF OA SIMPLE, \
+    $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind)_RVT_TT_nldm_2*.lib*))
+NETSIM_UNIT_DIR = $(NETSIM_DIR)/unit-gates-top$(NETSIM_VARIANT)
+
+sim-unit-gates-top: $(NETSIM_MODELS)
+	@$(call netsim_need,$(NETSIM_TILE_NETLIST),$@)
+	@$(call netsim_need,$(NETSIM_TOP_NETLIST),$@)
+	@test $(words $(NETSIM_LIBERTY)) -eq 4 || \
+	    { echo "$@: FAIL, the kit's Liberty files of cell functions are missing"; exit 1; }
+	@mkdir -p $(NETSIM_UNIT_DIR)
+	@rm -f $(NETSIM_UNIT_DIR)/chains.svh $(NETSIM_UNIT_DIR)/unit_gates.svh
+	@status=0; \
+	$(NETSIM_PYTHON) scripts/trace_chains.py --level top --tile-netlist $(NETSIM_TILE_NETLIST) \
+	    --out $(NETSIM_UNIT_DIR)/chains.svh --gates-out $(NETSIM_UNIT_DIR)/unit_gates.svh \
+	    $(addprefix --liberty ,$(NETSIM_LIBERTY)) $(NETSIM_TOP_NETLIST) || status=1; \
+	test -f $(NETSIM_UNIT_DIR)/unit_gates.svh || exit 1; \
+	$(call netsim_simulate,unit-gates-top$(NETSIM_VARIANT),wre_net_unit_gates_top_tb, \
+	    $(NETSIM_UNIT_BENCH) +incdir+$(NETSIM_UNIT_DIR) -v $(NETSIM_TOP_NETLIST) -v $(NETSIM_TILE_NETLIST) \
+	    $(NETSIM_SRAMS),unit gate capture wre_top)
 
 # Memory BIST over the AHB-Lite port, with the tiles as their netlist
 NETSIM_BIST_BENCH = tb/wre_tb_pkg.sv tb/wre_tb_ahb_master.sv tb/netlist/wre_net_sram_pkg.sv \
@@ -131,15 +166,23 @@ sim-bist-top: $(NETSIM_MODELS)
 	    $(NETSIM_BIST_BENCH) -v $(NETSIM_TOP_NETLIST) -v $(NETSIM_TILE_NETLIST) $(NETSIM_SRAMS),memory BIST wre_top)
 
 # Four-state reset from an unknown state; the top runs with both resets, then with hresetn alone.
+# The spare flip-flops have their clock and data tied low, so they stay unknown. They are left out by name: the
+# benches judge only the control outputs, and the tracer fails a spare whose output any pin reads.
 sim-reset-x-tile: $(NETSIM_MODELS)
 	@$(call netsim_need,$(NETSIM_TILE_NETLIST),$@)
 	@mkdir -p $(NETSIM_DIR)/reset-x-tile$(NETSIM_VARIANT)
-	@$(call netsim_simulate,reset-x-tile$(NETSIM_VARIANT),wre_net_reset_tile_tb, \
+	@status=0; \
+	set -o pipefail; \
+	$(NETSIM_PYTHON) scripts/trace_chains.py --level tile --spares-only $(NETSIM_TILE_NETLIST) \
+	    | tee $(NETSIM_DIR)/reset-x-tile$(NETSIM_VARIANT)/spares.log || status=1; \
+	$(call netsim_simulate,reset-x-tile$(NETSIM_VARIANT),wre_net_reset_tile_tb, \
 	    tb/netlist/wre_net_reset_tile_tb.sv -v $(NETSIM_TILE_NETLIST),reset-x wre_tile)
 
 sim-reset-x-top: $(NETSIM_MODELS)
 	@$(call netsim_need,$(NETSIM_TILE_NETLIST),$@)
 	@$(call netsim_need,$(NETSIM_TOP_NETLIST),$@)
+	@$(NETSIM_PYTHON) scripts/trace_chains.py --level tile --spares-only $(NETSIM_TILE_NETLIST)
+	@$(NETSIM_PYTHON) scripts/trace_chains.py --level top --spares-only $(NETSIM_TOP_NETLIST)
 	@for resets in both hresetn; do \
 	    mkdir -p $(NETSIM_DIR)/reset-x-top-$$resets$(NETSIM_VARIANT); \
 	    ( $(call netsim_simulate,reset-x-top-$$resets$(NETSIM_VARIANT),wre_net_reset_top_tb, \
@@ -190,11 +233,14 @@ test-netlist-sims: $(NETSIM_MODELS)
 	    $(NETSIM_DIR)/chains-tile-bad/sim.log,chain flush wre_tile: FAIL$(comma) 1 of 4 chains failed)
 	$(call netsim_bad_copy,tests/cases/netlist_scan_enable_with_edges.sed,$(NETSIM_CHAIN_TOP_BENCH), \
 	    $(NETSIM_BAD)/protocol/wre_net_chains_top_tb.sv,1)
-	$(call netsim_bad_run,sim-chains-top,NETSIM_CHAIN_TOP_BENCH=$(NETSIM_BAD)/protocol/wre_net_chains_top_tb.sv, \
+	$(call netsim_bad_run,sim-chains-flush-top,NETSIM_CHAIN_TOP_BENCH=$(NETSIM_BAD)/protocol/wre_net_chains_top_tb.sv, \
 	    $(NETSIM_DIR)/chains-top-bad/sim.log,scan protocol wre_top: FAIL)
 	$(call netsim_bad_copy,tests/cases/netlist_root_gate_closed.sed,$(NETSIM_TOP_NETLIST),$(NETSIM_BAD)/gate/wre_top.v,1)
-	$(call netsim_bad_run,sim-chains-top,NETSIM_TOP_NETLIST=$(NETSIM_BAD)/gate/wre_top.v NETSIM_VARIANT=-gate-bad, \
+	$(call netsim_bad_run,sim-chains-flush-top,NETSIM_TOP_NETLIST=$(NETSIM_BAD)/gate/wre_top.v NETSIM_VARIANT=-gate-bad, \
 	    $(NETSIM_DIR)/chains-top-gate-bad/sim.log,root gate capture wre_top: FAIL$(comma) 4 of 4 top chains failed)
+	$(call netsim_bad_copy,tests/cases/netlist_unit_gate_closed.sed,$(NETSIM_TOP_NETLIST),$(NETSIM_BAD)/unit/wre_top.v,1)
+	$(call netsim_bad_run,sim-unit-gates-top,NETSIM_TOP_NETLIST=$(NETSIM_BAD)/unit/wre_top.v, \
+	    $(NETSIM_DIR)/unit-gates-top-bad/sim.log,unit gate capture wre_top: FAIL$(comma) 1 of [0-9]* unit gates failed: u_sched.u_job_gate)
 	$(call netsim_bad_copy,tests/cases/netlist_bist_stuck_bit.sed,$(NETSIM_VECTOR_MODEL), \
 	    $(NETSIM_BAD)/bist/fakeregfile_128x64.sv,2)
 	$(call netsim_bad_copy,tests/cases/netlist_bist_stuck_bit.sed,$(NETSIM_TOP_NETLIST),$(NETSIM_BAD)/bist/wre_top.v,1)
@@ -204,6 +250,9 @@ test-netlist-sims: $(NETSIM_MODELS)
 	$(call netsim_bad_copy,tests/cases/netlist_reset_lost.sed,$(NETSIM_TILE_NETLIST),$(NETSIM_BAD)/reset/wre_tile.v,1)
 	$(call netsim_bad_run,sim-reset-x-tile,NETSIM_TILE_NETLIST=$(NETSIM_BAD)/reset/wre_tile.v, \
 	    $(NETSIM_DIR)/reset-x-tile-bad/sim.log,reset-x wre_tile: FAIL$(comma) unknown after reset: err)
+	$(call netsim_bad_copy,tests/cases/netlist_spare_renamed.sed,$(NETSIM_TILE_NETLIST),$(NETSIM_BAD)/spare/wre_tile.v,1)
+	$(call netsim_bad_run,sim-reset-x-tile,NETSIM_TILE_NETLIST=$(NETSIM_BAD)/spare/wre_tile.v NETSIM_VARIANT=-spare-bad, \
+	    $(NETSIM_DIR)/reset-x-tile-spare-bad/spares.log,FAIL$(comma) spare_c900_sdff0 is named as a spare)
 	$(call netsim_bad_copy,tests/cases/netlist_reset_lost.sed,$(NETSIM_TOP_NETLIST),$(NETSIM_BAD)/reset/wre_top.v,1)
 	$(call netsim_bad_run,sim-reset-x-top,NETSIM_TOP_NETLIST=$(NETSIM_BAD)/reset/wre_top.v, \
 	    $(NETSIM_DIR)/reset-x-top-both-bad/sim.log,reset-x wre_top: FAIL$(comma) unknown after reset: ld_ready)

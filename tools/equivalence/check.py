@@ -2,6 +2,7 @@
 """Equivalence check of one netlist against the RTL."""
 
 import argparse
+import gzip
 import hashlib
 import json
 import os
@@ -90,6 +91,114 @@ def remove_output_ports(text, top, ports):
         if count != 1:
             raise ValueError(f"no single output declaration of {port}")
     return text[:start] + head + body
+
+
+# Statements of a netlist body; an escaped name ends at white space and may hold any other character.
+STATEMENT = re.compile(r"(?:\\\S+\s|[^;\\])*;")
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*;\s*$", re.S)
+CONNECTION = re.compile(r"\.([A-Za-z_]\w*)\s*\(\s*((?:\\\S+\s|[^()\\])*?)\s*\)")
+NAME = re.compile(r"\\\S+|[A-Za-z_][\w$]*")
+KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
+
+
+def output_pins(libs, masters):
+    """Return the output pins of each of the given masters, read from the Liberty files."""
+    found = {}
+    for path in libs:
+        if set(masters) <= set(found):
+            break
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = None
+        with opener(path, "rt") as handle:
+            for line in handle:
+                text = line.strip()
+                if text.startswith("cell ("):
+                    cell = text[6:text.index(")")].strip()
+                    cell = cell if cell in masters else None
+                    if cell:
+                        found.setdefault(cell, set())
+                elif cell and text.startswith("pin ("):
+                    pin = text[5:text.index(")")].strip()
+                elif cell and pin and text.startswith("direction :") and "output" in text:
+                    found[cell].add(pin)
+    missing = sorted(set(masters) - set(found))
+    if missing:
+        raise ValueError(f"no Liberty cell for the spare masters {', '.join(missing)}")
+    return found
+
+
+def base_name(text):
+    name = text.strip()
+    if name.startswith("\\"):
+        return name[1:].split()[0]
+    return re.sub(r"\s*\[.*$", "", name)
+
+
+def strip_spares(text, top, libs):
+    """Take every instance named spare_* and every spare_* net that is then unused out of the top module.
+
+    Fails where a spare drives a net that anything else reads, so that a spare can never stand in for design logic.
+    Returns the text and the counts of cells, clusters and nets taken out.
+    """
+    header = re.search(r"^\s*module\s+([A-Za-z_][\w$]*)\s*\(.*?\);", text, re.S | re.M)
+    if header is None or header.group(1) != top:
+        raise ValueError(f"the netlist does not begin with module {top}")
+    end = text.find("endmodule", header.end())
+    if end < 0:
+        raise ValueError(f"module {top} has no endmodule")
+    body = text[header.end():end]
+    statements = STATEMENT.findall(body)
+    if re.sub(r"\s", "", "".join(statements)) != re.sub(r"\s", "", body):
+        raise ValueError("a statement of the netlist cannot be read")
+
+    # Sort the statements into spares and the rest
+    spares = []
+    kept = []
+    for statement in statements:
+        match = INSTANCE.match(statement)
+        if match and match.group(1) not in KEYWORDS and base_name(match.group(2)).startswith("spare_"):
+            pins = [(pin, net) for pin, net in CONNECTION.findall(match.group(3)) if net]
+            spares.append((match.group(1), base_name(match.group(2)), pins))
+        else:
+            kept.append(statement)
+    if not spares:
+        return text, (0, 0, 0)
+
+    # Names that the rest of the netlist uses, outside net declarations
+    used = {}
+    for statement in kept:
+        words = statement.split(None, 1)
+        if words and words[0] == "wire":
+            continue
+        match = INSTANCE.match(statement)
+        if match and match.group(1) not in KEYWORDS:
+            owner = f"the instance {base_name(match.group(2))}"
+            names = [name for _, net in CONNECTION.findall(match.group(3)) for name in NAME.findall(net)]
+        else:
+            owner = f"the statement '{' '.join(statement.split())[:60]}'"
+            names = NAME.findall(statement)
+        for name in names:
+            used.setdefault(base_name(name + " "), owner)
+
+    # No spare may drive what the rest reads
+    outputs = output_pins(libs, {master for master, _, _ in spares})
+    for master, inst, pins in spares:
+        for pin, net in pins:
+            if pin in outputs[master] and base_name(net + " ") in used:
+                raise ValueError(f"the spare {inst} drives {net} from its pin {pin}, which "
+                                 f"{used[base_name(net + ' ')]} reads; a spare must not stand in for design logic")
+
+    # Drop the spare nets that nothing else uses
+    nets = 0
+    remaining = []
+    for statement in kept:
+        match = re.match(r"^\s*wire\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*;\s*$", statement)
+        if match and base_name(match.group(1)).startswith("spare_") and base_name(match.group(1)) not in used:
+            nets += 1
+            continue
+        remaining.append(statement)
+    clusters = {re.sub(r"^(spare_c\d+)_.*$", r"\1", inst) for _, inst, _ in spares}
+    return text[:header.end()] + "".join(remaining) + "\n" + text[end:], (len(spares), len(clusters), nets)
 
 
 def held_text(constants):
@@ -247,8 +356,24 @@ def main():
         shutil.copyfile(arguments.netlist, full_netlist)
     netlist_sha = sha256_of(full_netlist)
 
+    # Take the spare cells, which the layout adds after synthesis, off the netlist's copy.
+    with open(full_netlist) as handle:
+        text = handle.read()
+    try:
+        text, spares = strip_spares(text, arguments.top, arguments.libs)
+    except (ValueError, OSError) as error:
+        fail_setup(name, f"{source_file}: {error}")
+    if spares[0]:
+        progress(name, f"{spares[0]} spare cells of {spares[1]} clusters and {spares[2]} spare tie nets (spare_*) "
+                 f"taken out of the netlist copy; no spare drives a net that the design reads")
+    else:
+        progress(name, "no spare cells (spare_*) in the netlist")
+    stripped_netlist = os.path.join(inputs, "netlist_nospare.v")
+    with open(stripped_netlist, "w") as handle:
+        handle.write(text)
+
     # Take the scan outputs off a copy of the netlist, and of the golden netlist.
-    copies = [(full_netlist, os.path.join(inputs, "netlist.v"), source_file)]
+    copies = [(stripped_netlist, os.path.join(inputs, "netlist.v"), source_file)]
     if arguments.golden_netlist:
         copies.append((arguments.golden_netlist, os.path.join(inputs, "golden.v"), arguments.golden_netlist))
     for original, copy, shown in copies:
@@ -333,6 +458,7 @@ def main():
                    f"{arguments.chain}" if arguments.golden_netlist else "RTL"),
         ("netlist_source", source_file),
         ("netlist_sha256", netlist_sha),
+        ("spares_removed", f"{spares[0]} cells, {spares[1]} clusters, {spares[2]} nets"),
         ("ports_removed", " ".join(arguments.remove_ports) or "none"),
         ("inputs_held", " ".join(arguments.constants) or "none"),
         ("boxes", " ".join(arguments.boxes) or "none"),

@@ -7,6 +7,7 @@ STAGES = synth floorplan place cts grt route eco final views power-sources repor
     picture picture-routed def check-floorplan check-final
 
 .PHONY: help tile top check-tile check-top signoff measure-top macro-views lane-counts test-check-floorplan test-measure measure-tile ci signoff-function handoff \
+    check-spares check-spares-tile check-spares-top test-check-spares \
     gate-hold-checks check-gate-hold-checks test-gate-hold-checks \
     $(addsuffix -tile,$(STAGES)) $(addsuffix -top,$(STAGES))
 
@@ -49,6 +50,9 @@ help:
 	@echo "  make gate-hold-checks      the gate hold checker, tb/wre_gate_hold_checks.sv, generated from the RTL"
 	@echo "  make check-gate-hold-checks  the committed gate hold checker against the one generated from the RTL"
 	@echo "  make measure-tile          SLVT share, hold-buffer area, utilization and scan chains of the routed tile"
+	@echo "  make check-spares-tile     spare-cell clusters of the routed tile: mix, ties, unchanged since placement, reach"
+	@echo "  make check-spares-top      the same for the routed top"
+	@echo "  make check-spares          both levels"
 	@echo "  make equiv                 equivalence of each level's last netlist with its RTL"
 	@echo
 	@echo "Release:"
@@ -60,6 +64,8 @@ help:
 	@echo "  make test-check-floorplan  the floorplan check must reject tests/cases/floorplan_bad.def"
 	@echo "  make test-gate-hold        the gate hold check must fail on a load enable without beat_valid"
 	@echo "  make test-gate-hold-checks the checker's staleness check must fail on an unlisted load register"
+	@echo "  make test-check-spares     the spare check must pass its good case and fail a removed spare,"
+	@echo "                             a floating spare input and a cell beyond reach"
 	@echo
 	@echo "A stage runs again only when the content of its inputs or its settings change."
 	@echo "Variables: BUILD_DIR (build), THREADS (8), VIEWS_STAGE (final)."
@@ -127,6 +133,26 @@ measure-top: final-top
 	$(LEVEL_MAKE) LEVEL=wre_top report-hold-buffers || status=1; \
 	exit $$status
 
+# Spare-cell clusters of each routed level, against the placed DEF in which they were inserted
+SPARES_CHECK = python3 scripts/check_spares.py
+
+check-spares-tile: def-tile final-tile
+	@mkdir -p $(BUILD_DIR)/wre_tile/reports
+	$(SPARES_CHECK) --level tile --routed $(BUILD_DIR)/wre_tile/final/wre_tile.def \
+	    --placed $(BUILD_DIR)/wre_tile/placed.def --lef $(TILE_LEFS) --record $(BUILD_DIR)/wre_tile/reports/spares.txt
+
+check-spares-top: def-top final-top
+	@mkdir -p $(BUILD_DIR)/wre_top/reports
+	$(SPARES_CHECK) --level top --routed $(BUILD_DIR)/wre_top/final/wre_top.def \
+	    --placed $(BUILD_DIR)/wre_top/placed.def --lef $(TOP_LEFS) --record $(BUILD_DIR)/wre_top/reports/spares.txt
+
+# Both levels are checked, and either one's failure fails the target.
+check-spares:
+	@status=0; \
+	$(MAKE) --no-print-directory check-spares-tile || status=1; \
+	$(MAKE) --no-print-directory check-spares-top || status=1; \
+	exit $$status
+
 # Every level from a clean checkout to GDS, sign-off of each level and variant, and the project's own checks
 signoff: macro-views
 	scripts/signoff.sh
@@ -152,6 +178,12 @@ test-measure:
 	@grep -q "^FAIL.*chain" $(BUILD_DIR)/measure_bad_chain.txt
 	@! python3 scripts/measure_scan.py --level tile tests/cases/measure_scan_icg_tied.v >$(BUILD_DIR)/measure_bad_icg.txt
 	@grep -q "^FAIL.*clock gate" $(BUILD_DIR)/measure_bad_icg.txt
+	@! python3 scripts/measure_scan.py --level tile tests/cases/measure_scan_spares.v >$(BUILD_DIR)/measure_bad_spares.txt
+	@grep -q "^spare flip-flops off the chains: 4 (1 cluster)" $(BUILD_DIR)/measure_bad_spares.txt
+	@grep -q "^FAIL  spare_c001_sdff2 is named as a spare, but its CLK" $(BUILD_DIR)/measure_bad_spares.txt
+	@grep -q "^FAIL  spare_c002_dff0 is named as a spare, but its master" $(BUILD_DIR)/measure_bad_spares.txt
+	@! python3 scripts/trace_chains.py --level tile --out $(BUILD_DIR)/trace_bad_spares.svh tests/cases/measure_scan_spares.v >$(BUILD_DIR)/trace_bad_spares.txt
+	@grep -q "FAIL, spare_c001_sdff2 is named as a spare" $(BUILD_DIR)/trace_bad_spares.txt
 	@! python3 scripts/measure_power.py --idle tests/cases/measure_power_idle_high.rpt --full tests/cases/measure_power_full.rpt >$(BUILD_DIR)/measure_bad_power.txt
 	@grep -q "^FAIL.*idle" $(BUILD_DIR)/measure_bad_power.txt
 	@! python3 scripts/power_breakdown.py --report tests/cases/power_breakdown_small.json --instances tests/cases/power_breakdown_unparsed.tsv --netlist tests/cases/power_breakdown_small.v >$(BUILD_DIR)/power_breakdown_bad.txt
@@ -160,6 +192,35 @@ test-measure:
 	@grep -q "^tile_power: FAIL.*no positive power_mw" $(BUILD_DIR)/tile_power_bad.txt
 	@test ! -e $(BUILD_DIR)/tile_power_bad.toml
 	@echo "test-measure: PASS, every bad input was rejected"
+
+# The spare check must pass its good case and fail each bad case with its own failure line.
+CHECK_SPARES_TEST = $(BUILD_DIR)/check-spares-test
+CHECK_SPARES_CASE = $(SPARES_CHECK) --level tile --placed tests/cases/check_spares_placed.def --lef $(TILE_LEFS) \
+    --routed tests/cases/check_spares_
+CHECK_SPARES_BAD = removed:"FAIL spare removed: spare_c002_nand1" \
+    floating:"FAIL floating input: spare_c001_nor2/B (on no net)" \
+    far:"FAIL reach: rebuffer9 at (70.335, 32.535) um"
+
+test-check-spares:
+	@mkdir -p $(CHECK_SPARES_TEST)
+	@if ! $(CHECK_SPARES_CASE)good.def >$(CHECK_SPARES_TEST)/good.txt; then \
+	    grep "^FAIL" $(CHECK_SPARES_TEST)/good.txt; \
+	    echo "test-check-spares: FAIL, the check failed on check_spares_good.def"; exit 1; \
+	fi
+	@echo "check_spares_good.def: $$(tail -n 1 $(CHECK_SPARES_TEST)/good.txt)"
+	@for pair in $(CHECK_SPARES_BAD); do \
+	    case=$${pair%%:*}; expected=$${pair#*:}; \
+	    if $(CHECK_SPARES_CASE)$$case.def >$(CHECK_SPARES_TEST)/$$case.txt; then \
+	        echo "test-check-spares: FAIL, the check passed on check_spares_$$case.def"; exit 1; \
+	    fi; \
+	    found=$$(awk -v line="$$expected" 'index($$0, line) == 1' $(CHECK_SPARES_TEST)/$$case.txt); \
+	    if [ -z "$$found" ]; then \
+	        grep "^FAIL" $(CHECK_SPARES_TEST)/$$case.txt; \
+	        echo "test-check-spares: FAIL, check_spares_$$case.def failed without '$$expected'"; exit 1; \
+	    fi; \
+	    echo "check_spares_$$case.def: $$found"; \
+	done
+	@echo "test-check-spares: PASS, the good case passed and every bad case failed with its own failure"
 
 # Clock gate hold checker, generated from the RTL
 gate-hold-checks:

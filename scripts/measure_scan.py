@@ -24,6 +24,11 @@ BUFFERS = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTERS = re.compile(r"^(INV|CKINV)")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN"}
 
+# Spare flip-flops of the layout's clusters: their names, their masters with the inputs tied low, and the tie cells
+SPARE_NAME = re.compile(r"^(?:.*/)?spare_c(\d+)_([a-z]+\d+)$")
+SPARE_FLOPS = {"SDFHx1_ASAP7_75t_R": ("CLK", "D", "SE", "SI"), "DFFHQNx1_ASAP7_75t_R": ("CLK", "D")}
+SPARE_TIE_LOW = re.compile(r"^TIELOx\d+_ASAP7_75t_(R|L|SL)$")
+
 
 def chain_group(chain):
     """Return the shift group of a top chain: tile t drives chains 4t to 4t+3, and the top the last four."""
@@ -39,9 +44,11 @@ class Level:
         self.pins_of = {}
         for inst, pin in netlist.net_of:
             self.pins_of.setdefault(inst, []).append(pin)
-        self.scan_flops = {inst for inst, master in self.masters.items() if SCAN_FLOPS.match(master)}
         self.tiles = {inst: master for inst, master in self.masters.items() if master == tile_module}
         self.source_memo = {}
+        self.spares, self.spare_faults = find_spares(netlist, self.pins_of)
+        self.scan_flops = {inst for inst, master in self.masters.items()
+                           if SCAN_FLOPS.match(master) and inst not in self.spares}
 
     def is_driver(self, inst, pin):
         if inst == "PIN":
@@ -95,6 +102,61 @@ class Level:
         return found
 
 
+def find_spares(netlist, pins_of):
+    """Return the spare flip-flops, each with its cluster, and the faults of flip-flops that are spares by name alone.
+
+    A spare has a spare master, every input on a net driven by a low tie cell of its own cluster, and an output that
+    no other pin reads.
+    """
+    spares = {}
+    faults = []
+    for inst, master in sorted(netlist.masters.items()):
+        match = SPARE_NAME.match(inst)
+        if not match or not (SCAN_FLOPS.match(master) or OTHER_FLOPS.match(master)):
+            continue
+        cluster = int(match.group(1))
+        prefix = inst[:match.start(1)]
+        if master not in SPARE_FLOPS:
+            faults.append((inst, f"its master {master} is no spare flip-flop"))
+            continue
+        fault = None
+        for pin in SPARE_FLOPS[master]:
+            net = netlist.net_of.get((inst, pin))
+            ties = [other for other, other_pin in netlist.nets.get(net, [])
+                    if other_pin == "L" and SPARE_TIE_LOW.match(netlist.masters.get(other, ""))]
+            if net is None:
+                fault = f"its {pin} is unconnected"
+            elif len(ties) != 1 or not ties[0].startswith(f"{prefix}{match.group(1)}_"):
+                fault = f"its {pin} is on {net}, not on a low tie net of spare cluster {cluster}"
+            if fault:
+                break
+        for pin in pins_of.get(inst, []):
+            if fault is None and pin not in SPARE_FLOPS[master]:
+                readers = [other for other, _ in netlist.nets.get(netlist.net_of[(inst, pin)], []) if other != inst]
+                if readers:
+                    fault = f"its {pin} is read by {readers[0]}"
+        if fault:
+            faults.append((inst, fault))
+        else:
+            spares[inst] = cluster
+    return spares, faults
+
+
+def spare_count(level):
+    """Return the count of spare flip-flops and of their clusters, as text."""
+    clusters = {(inst[:SPARE_NAME.match(inst).start(1)], cluster) for inst, cluster in level.spares.items()}
+    return f"{len(level.spares)} ({len(clusters)} cluster{'' if len(clusters) == 1 else 's'})"
+
+
+def report_spares(level, check):
+    """Print the spare flip-flops off the chains, and fail each flip-flop that is a spare by name alone."""
+    scan = sum(1 for inst in level.spares if SCAN_FLOPS.match(level.masters[inst]))
+    print(f"spare flip-flops off the chains: {spare_count(level)}, {scan} of them scan flip-flops; left out of the "
+          f"chain and group figures")
+    for inst, fault in level.spare_faults:
+        check(False, f"{inst} is named as a spare, but {fault}")
+
+
 def flops(count):
     return f"{count} scan flip-flop" + ("" if count == 1 else "s")
 
@@ -120,6 +182,7 @@ def measure(level_name, netlist, check, tile=None, tile_module=None):
 
     design = "wre_tile" if level_name == "tile" else "wre_top"
     check(netlist.design == design, f"design {netlist.design} is the {level_name} ({design})")
+    report_spares(level, check)
 
     # Ports
     scan_ins = sorted(int(name[8:-1]) for name in ports if re.match(r"^scan_in\[\d+\]$", name))
@@ -206,7 +269,8 @@ def measure(level_name, netlist, check, tile=None, tile_module=None):
     check(level.scan_flops and not missed,
           f"every scan flip-flop is on exactly one chain ({len(level.scan_flops) - len(missed)} of "
           f"{len(level.scan_flops)} on a chain" + (f"; not {', '.join(missed[:3])}" if missed else "") + ")")
-    others = sorted(inst for inst, master in level.masters.items() if OTHER_FLOPS.match(master))
+    others = sorted(inst for inst, master in level.masters.items()
+                    if OTHER_FLOPS.match(master) and inst not in level.spares)
     if level_name == "tile":
         check(not others, f"every register of the tile is a scan flip-flop ({len(others)} are not"
               + (f": {', '.join(others[:3])}" if others else "") + ")")

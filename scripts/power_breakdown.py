@@ -343,6 +343,8 @@ def breakdown(report_path, instances_path, netlist_path):
         repair = REPAIR_NAME.match(instance)
         if kind == "physical":
             row = "Fill, decap and tap cells"
+        elif instance.startswith("spare_"):
+            row = "Spare cells, tied and unclocked"
         elif kind == "clock gate":
             row = "Clock gates (ICG)"
         elif instance in clock:

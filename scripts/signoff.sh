@@ -49,6 +49,7 @@ step check-top make check-top BUILD_DIR="$BUILD_DIR"
 
 # The project's own checks read only the final results of both levels, so they run beside the sign-off runs.
 (
+    step spares make check-spares BUILD_DIR="$BUILD_DIR"
     step measure-tile make measure-tile BUILD_DIR="$BUILD_DIR"
     step measure-top make measure-top BUILD_DIR="$BUILD_DIR"
     step flat-timing make flat-timing BUILD_DIR="$BUILD_DIR"
@@ -77,7 +78,7 @@ step idle-power python3 scripts/measure_power.py \
 # Every step must have passed; one without a result did not run.
 failed=()
 for name in tile check-tile top check-top wre_tile wre_tile-shift wre_tile-idle tile-shift-power wre_top wre_top-shift wre_top-idle \
-    measure-tile measure-top flat-timing netlist-simulations equivalence idle-power; do
+    spares measure-tile measure-top flat-timing netlist-simulations equivalence idle-power; do
     if [ "$(cat "$results/$name" 2>/dev/null)" != passed ]; then
         failed+=("$name")
     fi

@@ -2,8 +2,8 @@
 
 # The gate's enable comes from ld_valid on the west edge within the cycle that it gates, and the gate sees the clock
 # about 230 ps before its 257 registers do. Placed by wire length alone, it went 190 um east with the load control,
-# and its enable missed by 32 ps at SS (run R41). The registers' centroid lies about 50 um from the west edge in every
-# run, so the gate is fixed there before placement, which draws the enable's logic west with it.
+# and its enable missed by 32 ps at SS (run R42). The registers' centroid lay 50 to 54 um from the west edge in runs
+# R40 and R42, so the gate is fixed there before placement, which draws the enable's logic west with it.
 set block [ord::get_db_block]
 set microns [expr {double([$block getDbUnitsPerMicron])}]
 set gate [$block findInst $::env(TOP_BEAT_GATE)]

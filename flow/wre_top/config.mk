@@ -150,8 +150,8 @@ export HOLD_PADDING = none
 # Setup margin of the routed repair: its extraction read the routed top's worst setup 13.2 ps better than sign-off's
 # (+3.2 against -10.0 ps, run R13e), and 0.5 ps better in R21c (+10.5 against +10.0 ps). At 15 ps the repair kept
 # hold at SRAM inputs at +1.8 ps rather than spend setup slack under that margin (R21c). With the spare cells it read
-# +10.9 ps where the final report read -3.7 ps, on ld_data inputs into the load unit's beat registers (R41b), and
-# +20.7 ps against -0.6 ps at a margin of 20 ps (R41c), whose delay cells behind weak port buffers read slower there.
+# +10.9 ps where the final report read -3.7 ps, on ld_data inputs into the load unit's beat registers (R42b), and
+# +20.7 ps against -0.6 ps at a margin of 20 ps (R42c), whose delay cells behind weak port buffers read slower there.
 export ROUTED_SETUP_MARGIN = 30
 
 # Routing

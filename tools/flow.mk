@@ -107,7 +107,7 @@ SYNTH_LAYOUT_FIGURES ?= $(SYNTH_LAYOUT_FIGURES_$(LEVEL))
 SYNTH_SETTINGS = DESIGN_NAME SLOW_CELL_LIBS MACRO_LIBS CELL_LEFS FLOW_DONT_USE SYNTH_EFFORT SYNTH_LAYOUT_FIGURES THREADS
 
 $(STAMPS)/synth: $(SYNTH_RTL) FORCE
-	$(call refresh_stamp,$@,$(SYNTH_RTL) $(FLOW_SDC_FILES) tools/synth.tcl,$(call settings_of,$(SYNTH_SETTINGS)) $(shell $(GATESYN) --version))
+	$(call refresh_stamp,$@,$(SYNTH_RTL) $(FLOW_SDC_FILES) $(MACRO_LIBS) tools/synth.tcl,$(call settings_of,$(SYNTH_SETTINGS)) $(shell $(GATESYN) --version))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth
 	@mkdir -p $(@D)

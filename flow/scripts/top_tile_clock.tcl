@@ -150,6 +150,17 @@ proc tile_clock_remove {buffer_name tile} {
     $tile_iterm connect $input_net
 }
 
+# Worst rising slew at a pin over the corners, in ps
+# A delay cell whose slew at the tile's pin reads over TOP_CLOCK_SLEW_TARGET at the estimate is not taken: the
+# weakest cell, BUFx2 in the low threshold, came to 62.5 ps at SS on the routed top (run R43).
+proc tile_clock_worst_slew {pin} {
+    set worst 0.0
+    foreach scene $::tile_clock_scenes {
+        set worst [expr {max($worst, [tile_clock_slew $pin $scene])}]
+    }
+    return $worst
+}
+
 set tile_clock_cells $::env(TOP_TILE_CLOCK_DELAY_CELLS)
 set tile_clock_inserted 0
 foreach inst [$tile_clock_block getInsts] {
@@ -164,7 +175,9 @@ foreach inst [$tile_clock_block getInsts] {
         replace_cell $buffer $cell
         estimate_parasitics -placement
         set residuals [tile_clock_residuals $tile]
-        puts "Tile clock: $tile behind $cell: [tile_clock_format $residuals]"
+        set slew [tile_clock_worst_slew [get_pins $tile/$::env(TOP_TILE_CLOCK_PIN)]]
+        puts [format "Tile clock: %s behind %s: %s, slew %.1f ps" $tile $cell [tile_clock_format $residuals] $slew]
+        if {$slew > $::env(TOP_CLOCK_SLEW_TARGET)} continue
         if {[tile_clock_cost $residuals] < [tile_clock_cost $best]} {
             set best $residuals
             set best_cell $cell

@@ -142,7 +142,9 @@ export TOP_TILE_CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_A
 
 # Hold margin for the difference between the stage's own timing and sign-off's. They read the routed top's hold 0.1 ps
 # apart in runs R8, R9 and R20, but without padding (below) an SRAM input that the routed repair kept at +1.8 ps read
-# -0.3 ps in sign-off (R21c); the tile's margin of 6 ps covers that.
+# -0.3 ps in sign-off (R21c); the tile's margin of 6 ps covers that. A margin of 10 ps left flat timing's hold on
+# the ports into the load and readback units as it was (-1.9 against -1.6 ps at FF, runs R44a and R43) and took the
+# hold buffers from 3.7% to 4.9%, so the top keeps 6 ps.
 export HOLD_SLACK_MARGIN = 6
 # Hold repair pads no end that meets the margin. With padding, the global-routing stage inserted 5,728 hold buffers
 # for 86 ends that missed it (run R21b), most of them on SRAM inputs with hold slack in hand.

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Installed tools of the flow
 missing=()
-for tool in signoff gatesyn laypnr poppy eqcheck openroad yosys verilator klayout z3 make python3; do
+for tool in signoff gatesyn laypnr poppy eqcheck openroad yosys sby yices-smt2 verilator klayout z3 make python3; do
     command -v "$tool" >/dev/null 2>&1 || missing+=("$tool")
 done
 if [ "${#missing[@]}" -ne 0 ]; then

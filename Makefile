@@ -9,6 +9,7 @@ STAGES = synth floorplan place cts grt route eco final views power-sources repor
 .PHONY: help tile top check-tile check-top signoff measure-top macro-views lane-counts test-check-floorplan test-measure measure-tile ci signoff-function handoff \
     check-spares check-spares-tile check-spares-top test-check-spares \
     gate-hold-checks check-gate-hold-checks test-gate-hold-checks \
+    prove-release test-prove-release prove-load-select test-prove-load-select \
     $(addsuffix -tile,$(STAGES)) $(addsuffix -top,$(STAGES))
 
 help:
@@ -54,6 +55,8 @@ help:
 	@echo "  make check-spares-top      the same for the routed top"
 	@echo "  make check-spares          both levels"
 	@echo "  make equiv                 equivalence of each level's last netlist with its RTL"
+	@echo "  make prove-release         the units changed since release 1.2 proved equal to its RTL, register by register"
+	@echo "  make prove-load-select     proof of the load data isolation's select and data at every bank write"
 	@echo
 	@echo "Release:"
 	@echo "  make handoff               GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and mode SDCs of both levels,"
@@ -64,11 +67,13 @@ help:
 	@echo "  make test-check-floorplan  the floorplan check must reject tests/cases/floorplan_bad.def"
 	@echo "  make test-gate-hold        the gate hold check must fail on a load enable without beat_valid"
 	@echo "  make test-gate-hold-checks the checker's staleness check must fail on an unlisted load register"
+	@echo "  make test-prove-release    the release proof must fail on a load unit gate without job_start"
+	@echo "  make test-prove-load-select the select proof must fail on a stale tile and on a write strobe without reset"
 	@echo "  make test-check-spares     the spare check must pass its good case and fail a removed spare,"
 	@echo "                             a floating spare input and a cell beyond reach"
 	@echo
 	@echo "A stage runs again only when the content of its inputs or its settings change."
-	@echo "Variables: BUILD_DIR (build), THREADS (8), VIEWS_STAGE (final)."
+	@echo "Variables: BUILD_DIR (build), THREADS (8), VIEWS_STAGE (final), FORMAL_DIR (build/formal)."
 
 # Tile
 $(addsuffix -tile,$(STAGES)): %-tile:
@@ -246,6 +251,60 @@ test-gate-hold-checks:
 	@grep -q "FAIL, u_load.write_program is behind u_load.u_control_gate" $(GATE_HOLD_CHECKS_BAD)/check.log || \
 	    { echo "test-gate-hold-checks: FAIL, the check failed for another reason"; exit 1; }
 	@echo "test-gate-hold-checks: PASS, the check failed on its bad input"
+
+# Formal proofs on the RTL, with the clock gates read as enables
+FORMAL_DIR ?= $(BUILD_DIR)/formal
+FORMAL_JOBS ?= 4
+RELEASE_1_2 = 6557a92c4a394e6cc2e9cd1d72dfe6bb3e3f992f
+
+prove-release:
+	python3 scripts/release_equivalence.py --release $(RELEASE_1_2) --work $(FORMAL_DIR)/release --jobs $(FORMAL_JOBS)
+
+prove-load-select:
+	python3 scripts/prove_load_select.py --work $(FORMAL_DIR)/load-select
+
+# The release proof must find the difference where the load unit's control gate misses a job start, which clears
+# LOAD_ERROR.
+RELEASE_BAD = $(FORMAL_DIR)/release-bad
+
+test-prove-release:
+	@mkdir -p $(RELEASE_BAD)
+	@sed -f tests/cases/release_job_start_missed.sed rtl/wre_load.sv >$(RELEASE_BAD)/wre_load.sv
+	@changed=$$(diff rtl/wre_load.sv $(RELEASE_BAD)/wre_load.sv | grep -c '^>'); \
+	if [ "$$changed" -ne 1 ]; then echo "test-prove-release: FAIL, the bad input changed $$changed lines, not 1"; exit 1; fi
+	@if python3 scripts/release_equivalence.py --release $(RELEASE_1_2) --work $(RELEASE_BAD)/work --units load \
+	    --replace $(RELEASE_BAD)/wre_load.sv >$(RELEASE_BAD)/check.log; then \
+	    echo "test-prove-release: FAIL, the proof passed on its bad input"; exit 1; \
+	fi
+	@grep "FAIL" $(RELEASE_BAD)/check.log
+	@grep -q "load: FAIL, differs from release 1.2: assert (new_load_error == old_load_error)" $(RELEASE_BAD)/check.log \
+	    || { echo "test-prove-release: FAIL, the proof failed for another reason"; exit 1; }
+	@echo "test-prove-release: PASS, the proof failed on its bad input"
+
+# The select proof must fail on a select taken from the previous packet's tile and on a vector write strobe that
+# keeps its power-up value through the reset.
+SELECT_BAD = $(FORMAL_DIR)/load-select-bad
+SELECT_BAD_CASES = load_select_stale_tile:"FAIL  written_tile_is_packet_tile" \
+    load_select_reset_missed:"FAIL  write_of_a_data_beat"
+
+test-prove-load-select:
+	@for pair in $(SELECT_BAD_CASES); do \
+	    case=$${pair%%:*}; expected=$${pair#*:}; \
+	    mkdir -p $(SELECT_BAD)/$$case; \
+	    sed -f tests/cases/$$case.sed rtl/wre_load.sv >$(SELECT_BAD)/$$case/wre_load.sv; \
+	    changed=$$(diff rtl/wre_load.sv $(SELECT_BAD)/$$case/wre_load.sv | grep -c '^[<>]'); \
+	    if [ "$$changed" -eq 0 ]; then echo "test-prove-load-select: FAIL, $$case.sed changed nothing"; exit 1; fi; \
+	    if python3 scripts/prove_load_select.py --work $(SELECT_BAD)/$$case/work \
+	        --replace $(SELECT_BAD)/$$case/wre_load.sv >$(SELECT_BAD)/$$case/check.log; then \
+	        echo "test-prove-load-select: FAIL, the proof passed on $$case.sed"; exit 1; \
+	    fi; \
+	    if ! grep -q "$$expected" $(SELECT_BAD)/$$case/check.log; then \
+	        grep "FAIL" $(SELECT_BAD)/$$case/check.log; \
+	        echo "test-prove-load-select: FAIL, $$case.sed failed without '$$expected'"; exit 1; \
+	    fi; \
+	    echo "$$case.sed: $$(grep -m 1 "$$expected" $(SELECT_BAD)/$$case/check.log)"; \
+	done
+	@echo "test-prove-load-select: PASS, the proof failed on each bad input"
 
 include tools/equivalence.mk
 include tools/netlist_sim.mk

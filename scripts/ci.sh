@@ -60,7 +60,8 @@ step check-tile make report-clock-tile
 # among them refreshes a level's stamps, which the top's layout does for the tile's views.
 (
     step check-scripts make test-check-floorplan test-measure test-equiv-bad test-flat-timing check-gate-hold-checks \
-        test-gate-hold-checks test-check-spares
+        test-gate-hold-checks test-check-spares test-prove-release prove-load-select test-prove-load-select
+    step prove-release make prove-release
     step equivalence-tile make equiv-tile
     step early-tile signoff run signoff/wre_tile.toml -j 2 --early build/wre_tile/placed.def --out "$out/so-early-tile"
 ) &
@@ -91,8 +92,9 @@ step layout-top signoff run signoff/wre_top.toml -j 8 --only "$LAYOUT_GROUPS" --
 wait "$function_tile" "$function_top" "$tile_checks" "$layout_tile" "$top_checks" "$top_simulations"
 
 # Tally; a step that left no result failed
-for name in function-tile function-top flow-tile spares-tile check-scripts measure-tile check-tile early-tile equivalence-tile \
-    layout-tile flow-top check-top spares-top measure-top early-top layout-top netlist-simulations equivalence_top; do
+for name in function-tile function-top flow-tile spares-tile check-scripts prove-release measure-tile check-tile early-tile \
+    equivalence-tile layout-tile flow-top check-top spares-top measure-top early-top layout-top netlist-simulations \
+    equivalence_top; do
     [ -f "$out/$name.result" ] || echo failed >"$out/$name.result"
 done
 passed=$(grep -l "^passed" "$out"/*.result | wc -l)

@@ -84,6 +84,16 @@ belongs to group ``i / 8`` and chains 32 to 35 to group 4, and a chain that pass
 script adds the scan flip-flops of each group (group ``g`` holds tiles ``2g`` and ``2g+1``, group 4 the top's own
 flip-flops) and prints each group's share of all scan flip-flops. A share above a quarter fails.
 
+The spare flip-flops of the spare-cell clusters (see Spare cells below) are on no chain by design. The script counts
+them apart and prints them, for the tile as ``spare flip-flops off the chains: 64 (16 clusters), 32 of them scan
+flip-flops``. It leaves them out of every check above and of the groups' shares. A flip-flop counts as a spare only
+when its name (``spare_cNNN_ROLE``), its master (``SDFHx1_ASAP7_75t_R`` or ``DFFHQNx1_ASAP7_75t_R``) and its
+connections agree: every input on a net that a low tie cell of its own cluster drives, and its output read by no pin.
+A flip-flop that has a spare's name and fails any of these fails the run with a line that names it, and is then
+checked as any other flip-flop, so a register off the chains cannot pass under a spare's name.
+``scripts/trace_chains.py``, which traces the chains for the simulations, treats the spares in the same way and fails
+on any other scan flip-flop off the chains.
+
 .. code-block:: sh
 
    python3 scripts/measure_scan.py --level tile build/wre_tile/final/wre_tile.def
@@ -132,6 +142,49 @@ four-state run from unknown state in which no control output may stay unknown af
 capture runs with a 1 shifted into the root clock gate's enable register, and on each of the top's own chains at
 least one flip-flop clocked through that gate (traced in the netlist) must change in the capture.
 
+``make sim-chains-top`` runs the top's flush and then a second simulation, the unit gate capture, which you can also
+run alone as ``make sim-unit-gates-top``. It covers every clock gate of the top but the root gate: 51 in release 1.3,
+among them ``u_bist_stage_gate``, ``u_sched.u_job_gate``, ``u_sched.u_eval_gate``, ``u_xbar.u_select_gate``,
+``u_vstore.u_request_gate``, ``u_load.u_control_gate`` and ``u_mbist.u_gate``, which must be there. For each gate,
+``scripts/trace_chains.py`` finds the flip-flops of the top's own chains that it clocks, and writes from the cells'
+Liberty functions the conditions that in the capture its enable and the enables of the gates in front of it (the
+root gate's included) are 1, and that one flip-flop behind it takes a value other than the one shifted in. A SAT
+solver (z3) answers them. Tiles, SRAMs, registers off the top's chains and the scan inputs count as unknown, so an
+answer holds whatever they hold. The solver puts as many gates into one capture as it can, and sets a functional
+input only where a gate needs one (the load unit's beat gate needs ``ld_valid``). The other flip-flops of the chains
+get random bits, so that the flip-flops behind each gate hold random values before the capture. The testbench
+(``tests/netlist/wre_net_unit_gates_top_tb.sv``) shifts each capture's state into chains 32 to 35 on
+``scan_clk_g4``, captures with the chosen inputs, and unloads while the next state goes in. A gate passes when its
+enable is 1 just before the capture edge and the chosen flip-flop comes out with the value that the solver gave.
+
+Where every flip-flop behind a gate takes data from the SRAMs, no state gives a known change, because the SRAMs hold
+unknown words until the shifts happen to write them. Such a gate passes when its enable is 1 and a flip-flop behind it
+leaves its shifted value, for the other value or for an unknown one, which it can only do on a clock edge. The tracer
+says which gates are judged so. In release 1.3, and in the first layout with spare cells, these are
+``u_vstore.u_readback_gate`` and the 16 stage gates of the crossbar's halves, and the other 34 show a known change. The
+tracer and the bench print one line for each gate, and the bench ends with its verdict:
+
+.. code-block:: text
+
+   unit gate u_sched.u_job_gate: PASS, enable 1 at capture 1, 4 of 37 flip-flops behind it changed, 8 took unknown data
+   unit gate capture wre_top: PASS, 51 of 51 unit gates opened from shifted state in 4 captures, each with a flip-flop behind it captured
+
+The tracer takes about half a minute, and the simulation of the four captures about four minutes.
+
+The spare flip-flops have their clock and data tied low, so they stay unknown in every simulation. The chain tracer
+leaves them off the chains as ``measure_scan.py`` does. The four-state reset runs leave them out by name: the
+benches judge only the control outputs, and before each run ``scripts/trace_chains.py --spares-only`` checks every
+flip-flop with a spare's name as above and prints how many it left out.
+
+Equivalence and spare cells
+---------------------------
+
+The spare cells go in after synthesis and have no counterpart in the RTL, so ``make equiv`` leaves them out of the
+proof by name. It takes every instance named ``spare_*``, and every ``spare_*`` net that nothing else then uses, out
+of its copy of the netlist, and prints how many cells, clusters and nets it took out. Before that, it refuses the
+netlist when an output of such an instance is on a net that any other instance, assignment or port reads, so that a
+spare can never be paired with design logic. The refusal ends the check before the proof, as a setup failure.
+
 Clock gate hold
 ---------------
 
@@ -144,6 +197,196 @@ writes the checker, ``tb/wre_gate_hold_checks.sv``, from the RTL: it follows eac
 and collects the registers clocked by it. ``make check-gate-hold-checks`` fails when the committed checker differs
 from the one that the RTL gives. The registers start at 0 in both copies, so a gate that misses a term only at power-up
 is found only by the reset tests, and the reference holds the same isolation cells as the design.
+
+Formal proofs on the RTL
+------------------------
+
+Two proofs cover what the gate hold check cannot. ``make prove-release`` shows that the unit clock gates and the
+load data isolation of release 1.3 leave every register as release 1.2 had it, and ``make prove-load-select`` shows
+that the isolation's select and data are right at every bank write. Both start from any register values (the two
+releases of the first proof from the same ones) with the core in reset, so a missing reset term shows. Run them from the project's root. They write to ``build/formal/``
+(``FORMAL_DIR``) and run at most 4 provers at once (``FORMAL_JOBS``).
+
+Yosys reads the RTL (``read_slang``) with a harness from ``tests/formal/``, flattens it and folds the test clock
+muxes, whose ``test_mode`` is held at 0. ``scripts/clock_gates_as_enables.py`` then reads every clock gate as an
+enable: a flip-flop behind a gate takes its data input at an edge where the enables of its gate and of every gate in
+front of it are 1, and holds at any other edge. It fails when a flip-flop then ends on another clock than ``clk``,
+or when a gated clock reaches anything but a flip-flop's clock or a compared box pin. SBY proves every assertion of
+the harness by induction of depth 2 with Yices. None of the proofs covers a sum wider than 16 bits. A proof that does
+not close fails. A search for a failing run of a few cycles from the reset then tells a fault (``differs``, with the
+register or property and the cycle) from an induction that needs one more invariant (``undecided``), except at the
+top, where such runs are too long to search. Each prover stops after 600 s, and a proof stopped so fails.
+
+Release 1.2 equivalence
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make prove-release`` takes release 1.2's RTL from its commit (``6557a92``, ``RELEASE_1_2``) into the build folder,
+renames its modules with the prefix ``rel_``, and proves four units against it side by side. In each harness the two
+releases get the same inputs and start from one state. Every output, and every register that both releases have,
+paired by name, must agree at every cycle after the first. A register that only one release has fails the proof,
+except the load unit's select register, which the next proof covers. The harnesses also state the invariants that
+hold the induction to reachable states (for example, the scheduler's evaluation registers are idle outside START to
+FLUSH, and the BIST stages and flags are empty between runs), which are proved with the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 62 12 16
+
+   * - Unit
+     - Harness
+     - Registers paired
+     - Proof time
+   * - ``xbar``
+     - the crossbar with both halves, every input free
+     - 33
+     - 116 s
+   * - ``load``
+     - the load unit behind the core's root gate, with the core reset register as in the top
+     - 19
+     - 3 s
+   * - ``sched``
+     - the scheduler behind the root gate. Each tile's ``err`` is a register behind the tile's root gate (enabled by
+       ``clk_en`` or the tile's reset) that takes any value, and ``tile_rst_n`` is registered as in the top
+     - 155
+     - 144 s
+   * - ``top``
+     - ``wre_top`` with the tiles, the SRAMs, the AHB unit, the crossings, the readback unit, the scheduler, the
+       crossbar and the AHB reset synchronizer as boxes. The load unit, store, BIST unit and stages, SRAM wrappers,
+       isolation cells and root gate are proved
+     - 137
+     - 305 s
+
+A box of release 1.3 and its release 1.2 partner share their outputs, and their inputs must agree. An SRAM's address,
+write enable and data need agree only while the SRAM is enabled, read or written, as the project's SRAM models read
+them, and a gated clock pin is compared by its enables. The scheduler and the crossbar are boxes at the top because
+their own proofs cover them. A reset lasts at least four cycles in the unit harnesses and eight at the top, against
+the specification's 24 ns (33 cycles). The top's harness runs the AHB clock as the core clock.
+
+The script prints, for each unit, the registers paired, the gates read and the verdict with its time, and ends with
+``release equivalence: PASS, 4 of 4 units equal to release 1.2 register by register`` or a line that names the
+units that failed. A register is counted once whatever its width. All four took 320 s side by side.
+
+Load data isolation select
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make prove-load-select`` proves the top's RTL with the tiles, the SRAMs, the AHB unit, the crossings, the readback
+unit, the scheduler, the crossbar, the BIST unit and the AHB reset synchronizer as boxes whose outputs take any
+value. A reference in the harness follows the packets from the port register of the load unit, independently of the
+unit's select: after a reset every beat up to ``ld_last`` is dropped, the beat after a last beat is a header, and a
+header of program or vector words opens a packet of its tile. Each data beat of an open packet may be written at the
+next edge. The properties, named as the script prints them on a failure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Property
+     - Holds at every cycle after the first
+   * - ``write_of_a_data_beat``
+     - a bank write of the load unit comes from a data beat of an open packet, one edge after the beat reached the
+       unit's port register. After a reset, no bank is written before the next packet
+   * - ``select_is_written_tile``, ``written_tile_is_packet_tile``
+     - at each write, ``load_select`` holds exactly the written tile, and that is the tile of the packet's header
+   * - ``load_data_is_beat``, ``written_branch_is_beat``
+     - at each write, ``load_data`` and all 256 bits of the written tile's isolated branch equal the beat
+   * - ``imemN_port_is_beat``, ``vmemN_port_is_beat``
+     - the write data of each written bank wrapper equal the beat, or for vector bank ``4t+k`` its bits ``64k`` to
+       ``64k+63``
+   * - ``other_branch_still``
+     - each branch whose select bit is 0 is all 0
+   * - ``select_one_hot``
+     - from the first bank write after power-up, ``load_select`` is one-hot
+   * - ``program_write_in_program_packet``, ``vector_write_in_vector_packet``, ``one_kind_of_write``
+     - instruction banks are written from program packets and vector banks from vector packets, never both at once
+
+The proof took 7 s (11 s in all). Note that the select register has no reset. From power-up until the first load
+write it keeps its power-up value, which need not be one-hot or 0, so ``select_one_hot`` starts at that write. No bank
+is written in that time, so only the branches' power is at stake.
+
+Spare cells
+-----------
+
+Each level carries clusters of spare cells for later metal-only changes. The layout flow inserts them as fixed
+instances before global placement, and ``scripts/check_spares.py`` checks them on the routed level against the DEF
+written after placement (``placed.def``), which records what was inserted. ``make check-spares-tile`` and
+``make check-spares-top`` check one level each, ``make check-spares`` checks both and fails if either fails. Each
+writes its figures to ``spares.txt`` in the reports of the level.
+
+A spare is named ``spare_cNNN_ROLE``, and ``spare_cNNN`` names its cluster. Every cluster contains exactly these
+cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Master
+     - Count
+     - Roles
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - ``sdff0``, ``sdff1``
+   * - ``DFFHQNx1_ASAP7_75t_R``
+     - 2
+     - ``dff0``, ``dff1``
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 3
+     - ``nand0`` to ``nand2``
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 3
+     - ``nor0`` to ``nor2``
+   * - ``INVx1_ASAP7_75t_R``
+     - 3
+     - ``inv0`` to ``inv2``
+   * - ``AO21x1_ASAP7_75t_R``, ``OA21x2_ASAP7_75t_R``, ``XOR2x1_ASAP7_75t_R``, ``BUFx2_ASAP7_75t_R``
+     - 1 each
+     - ``ao0``, ``oa0``, ``xor0``, ``buf0``
+   * - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+     - ``tiehi0``, which drives ``spare_cNNN_tie_hi0`` from pin ``H``
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 2
+     - ``tielo0`` and ``tielo1``, which drive ``spare_cNNN_tie_lo0`` and ``spare_cNNN_tie_lo1`` from pin ``L``
+
+Every input of the other spares, the clock, scan and data pins of the flip-flops included, must be on one of the
+three tie nets of its own cluster, and those nets must load nothing else. The outputs of the other spares must have
+no net, or a net with that pin alone. The check prints the number of clusters, the spare cells by master, their area
+and their share of the standard-cell area (every cell that is not a macro, fill, decap or tap cell, spares included),
+and the reach. The reach is the Manhattan distance from the centre of each other standard cell (design cells,
+buffers and clock cells) to the box around the cells of the nearest cluster. The worst one must be at most 20 um in
+the tile and 30 um at the top, and the check names the cell that has it.
+
+The last line is ``check-spares LEVEL: PASS``, or the check ends with one line for each failure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Line
+     - Cause
+   * - ``FAIL not fixed``
+     - a spare is not ``FIXED`` in either DEF
+   * - ``FAIL cluster mix``, ``FAIL unknown master``
+     - a cluster lacks a role, or a spare has another master than its role or one that no role has
+   * - ``FAIL spare removed``, ``resized``, ``moved``, ``added``
+     - a spare of the placed DEF is missing from the routed DEF, has another master, location or orientation there,
+       or a spare is in the routed DEF only, as repair, the clock tree, hold repair or fill can cause
+   * - ``FAIL floating input``
+     - a spare input is on no net, or on a net that its own cluster's tie cell does not drive alone
+   * - ``FAIL tie net``, ``FAIL loaded output``, ``FAIL design net``
+     - a tie net has another driver or a load outside its cluster's spares, a spare output has a load, or a design
+       net reaches a spare pin
+   * - ``FAIL reach``
+     - the worst standard cell is farther than the reach from every cluster
+   * - ``FAIL no clusters``, ``FAIL input``, ``FAIL master not in the LEF files``
+     - the level has no spare cells, or an input is missing or cannot be read
+
+Run it on a level by hand as follows, with the LEF files of ``measure_cells.py`` (for the top, also those of the
+SRAMs and the tile's abstract):
+
+.. code-block:: sh
+
+   python3 scripts/check_spares.py --level tile --routed build/wre_tile/final/wre_tile.def \
+     --placed build/wre_tile/placed.def --lef $lefs --record /tmp/spares_tile.txt
 
 Tests
 -----
@@ -191,12 +434,47 @@ Each script must fail on the bad inputs in ``tests/cases/`` with the line shown.
    * - ``netlist_root_gate_closed.sed`` (``make test-netlist-sims``)
      - the top's root clock gate with its enable tied low
      - ``root gate capture wre_top: FAIL, 4 of 4 top chains failed``
+   * - ``netlist_unit_gate_closed.sed`` (``make test-netlist-sims``)
+     - the scheduler's job gate with its enable tied low
+     - ``unit gate capture wre_top: FAIL, 1 of 51 unit gates failed: u_sched.u_job_gate``
+   * - ``netlist_spare_renamed.sed`` (``make test-netlist-sims``)
+     - the tile's ``err`` register renamed ``spare_c900_sdff0``
+     - ``FAIL, spare_c900_sdff0 is named as a spare`` (four-state reset of the tile)
+   * - ``measure_scan_spares.v`` (``--level tile``, and the chain tracer, in ``make test-measure``)
+     - a register left off the chains under a spare's name, and a spare's name on a ``DFFHQNx2``
+     - ``FAIL  spare_c001_sdff2 is named as a spare, but its CLK ...``, ``FAIL  spare_c002_dff0 is named as a spare,
+       but its master ...``
+   * - ``equiv_spare_drives_logic.sed`` (``make test-equiv-bad``)
+     - a design inverter of the synthesized tile renamed ``spare_c900_inv0``
+     - ``FAIL, ...: the spare spare_c900_inv0 drives ...``
    * - ``gate_hold_beat_valid_missed.sed`` (``make test-gate-hold``)
      - the load unit's gate enable without ``beat_valid``
      - ``a register behind u_load.u_control_gate differs from the reference (gate closed at the edge)``
    * - ``gate_hold_checks_extra_register.sed`` (``make test-gate-hold-checks``)
      - one more register behind the load unit's gate than the committed checker lists
      - ``FAIL, u_load.write_program is behind u_load.u_control_gate``
+   * - ``release_job_start_missed.sed`` (``make test-prove-release``)
+     - the load unit's control gate enable without ``job_start``, so LOAD_ERROR is not cleared by a start while the
+       gate is closed
+     - ``load: FAIL, differs from release 1.2: assert (new_load_error == old_load_error) at step 10``
+   * - ``load_select_stale_tile.sed`` (``make test-prove-load-select``)
+     - the load unit's select taken from the previous packet's tile
+     - ``FAIL  written_tile_is_packet_tile at step 13``
+   * - ``load_select_reset_missed.sed`` (``make test-prove-load-select``)
+     - the vector write strobe left out of the load unit's reset
+     - ``FAIL  write_of_a_data_beat at step 1``
+   * - ``check_spares_good.def`` against ``check_spares_placed.def`` (``make test-check-spares``)
+     - none: two whole clusters, every design cell within reach
+     - ``check-spares tile: PASS``
+   * - ``check_spares_removed.def`` against ``check_spares_placed.def``
+     - ``spare_c002_nand1`` and its pins gone after placement
+     - ``FAIL spare removed: spare_c002_nand1``
+   * - ``check_spares_floating.def`` against ``check_spares_placed.def``
+     - pin ``B`` of ``spare_c001_nor2`` off its tie net
+     - ``FAIL floating input: spare_c001_nor2/B (on no net)``
+   * - ``check_spares_far.def`` against ``check_spares_placed.def``
+     - a buffer placed 42.4 um from the nearest cluster
+     - ``FAIL reach: rebuffer9 ...``
 
 Limits
 ------
@@ -209,5 +487,24 @@ Limits
   ``SN``). It does not simulate: a chain that is connected but fails in shift, for example on hold, passes here and
   is found by the shift simulation.
 - Clock tracing stops at registers and macros, so a clock made by a register counts as no scan clock.
+- The unit gate capture has no known data from the SRAMs or the tiles, which are not loaded. Gates that only SRAM
+  data passes are judged on a change that the tracer cannot predict, so such a gate with only a few flip-flops could
+  fail by chance where each of them takes its own shifted value. A gate that could only be opened with a tile's
+  output would fail the tracer. The capture is one edge with zero-delay cells, so it shows that each gate passes its edge, not
+  the timing of the enable.
+- Spare flip-flops are known by name, master and ties only. A spare of another master, or one tied another way,
+  fails the scan and simulation checks until the scripts list it.
+- The spare check knows spares, tie nets and fill, decap and tap cells by their names only. It reads the
+  connections that the routed DEF lists and not the wires, so an open or a short in a tie net's routing is left to
+  the router's checks and sign-off. Of the placed DEF it reads only the components.
+- The reach is a straight Manhattan distance to the box around a cluster. It does not go round macros, and the box
+  is larger than the cells when a cluster is spread out. The top's figure leaves out the cells inside the tiles,
+  which the tile's own check covers.
 - The power script trusts the activity of the runs that made the reports. Glitches and the SRAMs' power are outside
   the figure.
+- The formal proofs read a clock gate as an ideal enable and hold ``scan_en`` and ``test_mode`` at 0. Glitches, the
+  gates' enable timing, scan and crossings between the clocks are outside them. The top's harness runs the AHB clock
+  as the core clock.
+- The release proof rests on its harnesses' environment: resets of four or eight cycles, each tile's ``err`` behind
+  the tile's root gate, and SRAMs that ignore address and data while not enabled. The tiles, the readback unit, the
+  AHB unit and the crossings are unchanged and are compared at their pins only.

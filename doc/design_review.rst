@@ -344,8 +344,10 @@ gates, the scan and test enables of the new gates, the idle wake-up and the skew
      - minor
      - Prove each changed module sequentially equivalent to its release-1.2 RTL, clock gates read as enables.
      - a proof run recorded in the runs
-     - open: the gate hold check (``make sim-gate-hold``) compares every register behind each new gate with a copy
-       whose gates stay open, over every bench run, which is a simulation and not a proof
+     - closed by ``make prove-release`` (run R45): the scheduler, the crossbar and the load unit alone, and the top with its
+       store, BIST unit and stages, SRAM wrappers and isolation cells, are proved equal to release 1.2's RTL in every
+       output and every register at every cycle from the reset, each clock gate read as an enable (4 of 4 units,
+       257 s). The proof fails on a load unit gate without ``job_start``
    * - P-R9
      - At placement there is no clock tree, so the tree's share of each change does not show there.
      - minor
@@ -383,7 +385,11 @@ gates, the scan and test enables of the new gates, the idle wake-up and the skew
      - A wrong select writes zeros into a bank, which the locked bench's results show where the workload reads the
        word back. The bench is locked, so no assertion or directed test is added to it.
      - locked bench (test=workload, random, fill, bist); the reset tests
-     - open: no check of its own for the select
+     - closed by ``make prove-load-select`` (run R45): on the top's RTL from any power-up state, every bank write of the load
+       unit has exactly the header's tile in ``load_select`` and the beat's 256 bits on that branch and its banks'
+       write ports, the other branches stay at 0, and no bank is written after a reset before the next packet. The
+       proof fails on a select from the previous packet's tile and on a write strobe without reset. The select
+       register has no reset, so it is one-hot only from the first load write after power-up
    * - P-R14
      - The netlist capture check is met by flip-flops behind the root gate alone, so it no longer shows that
        flip-flops behind the eight unit gates capture, whose enables in capture come from shifted state.
@@ -391,7 +397,10 @@ gates, the scan and test enables of the new gates, the idle wake-up and the skew
      - None in this attempt: the unit gates' test enable is ``scan_en``, as every other gate's, and their
        registers shift in every chain flush.
      - ``make sim-netlists`` (chain flush at both levels)
-     - open
+     - closed (run R44): ``make sim-chains-top`` also runs the unit gate capture, which opens each of the top's 51 gates
+       behind the root gate from shifted state and sees a flip-flop behind it capture. It passes on the release 1.3
+       netlists and on the layouts with spare cells. For 17 of the gates, whose flip-flops take SRAM data, no
+       shifted state gives a known change, and any change counts.
    * - P-R15
      - The plan's clock section still says that ``core_clock_gated`` clocks every core register and quotes 45 gate
        enables; the isolation cells and their fences are in no floorplan text; P-R6 said that one gate cannot serve

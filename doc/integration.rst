@@ -576,3 +576,29 @@ Katoomba-WRE interface, sections "Register map" and "Memory BIST".
 6. Load the programs and vectors again before the next job, because BIST overwrites all banks.
 
 ``make sim-bist-top`` runs BIST on all 40 SRAMs through the AHB-Lite port of the netlists.
+
+Spare cells
+-----------
+
+Both levels hold clusters of spare cells for a change in the metal layers alone. Each cluster holds two scan
+flip-flops (``SDFHx1``), two plain flip-flops (``DFFHQNx1``), three each of ``NAND2x1``, ``NOR2x1`` and ``INVx1``,
+one each of ``AO21x1``, ``OA21x2``, ``XOR2x1`` and ``BUFx2``, and three tie cells, all in the regular threshold. The
+tile holds 16 clusters, so that every standard cell of the tile lies within 20 um (Manhattan distance) of one, and the
+top holds 79, within 30 um of every standard cell of the top. The design specification, section "Spare cells",
+gives the mix and how the clusters are placed.
+
+Spares are named ``spare_c<NNN>_<role>``, with ``NNN`` numbered from the south-west, such as ``spare_c007_sdff0``.
+The tie nets are ``spare_c<NNN>_tie_lo0``, ``spare_c<NNN>_tie_lo1`` and ``spare_c<NNN>_tie_hi0``. They are fixed
+instances in the DEF, the netlist and the GDS of each level, with every input on a tie net and every output open. The
+spare flip-flops' clock pins are tied low, so they are not in any clock tree and are on no chain.
+``make check-spares`` lists the clusters of the layout that you receive, with each one's position, in
+``build/<level>/reports/spares.txt``.
+
+To use a spare in a metal-only change, disconnect the inputs that the change needs from their tie net and connect
+them and the output to the design nets, leaving the cell where it is. Route the changed nets incrementally, with
+their old wires removed, and keep the base layers. A spare flip-flop takes its clock from a leaf net of the tree near
+its cluster, after which the clock skew must be checked again. A scan flip-flop that joins a chain takes ``scan_en`` on
+SE and is linked between two neighbours of its chain, SI from the one before and QN to the next; since the chains
+carry QN, count the inversion when you update the chain order that the tester uses. An unused input of a used spare
+stays on its tie net. After the change, rerun sign-off. ``make check-spares`` judges the base as released, so on a
+changed layout it fails on each spare that the change used, which lists what the change took.

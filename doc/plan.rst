@@ -515,6 +515,12 @@ about 0.36 um apart, and reach the spine down the channels.
 Signals route on M1 to M7 in the top and M1 to M6 in the tile. M8 and M9 carry only power (see "Power grid and IR
 drop").
 
+The load unit's beat gate (``u_load.u_beat_gate``) is fixed 50 um from the core's west edge in the middle of the
+spine before the first global placement. Its enable comes from ``ld_valid`` in the cycle that it gates, and the gate
+sees the clock about 230 ps before its 257 registers, so the port has about 100 ps to reach the enable at SS. The
+registers' centroid lies there, and the fixed gate draws the enable's logic next to the west pins. Placed by wire
+length alone, the gate once went 190 um east with the load unit's control and its enable missed by 32 ps (run R42).
+
 Tile floorplan
 ~~~~~~~~~~~~~~
 
@@ -670,6 +676,72 @@ has at least 9 ns to reach every scan enable and clock-gate test enable of group
 ``g``. The shift-mode constraints time it that way, to groups 1 to 4 as a path of two periods. The Katoomba-WRE
 interface gives the protocol in its section "Scan test", and the Katoomba-WRE integration notes give the tester's
 sequence in their section "Test protocol".
+
+Spare cells
+-----------
+
+Both levels carry spare cells for changes in the metal layers alone. They are grouped in clusters of 20 cells, two
+rows tall and 5.08 um wide, and every cluster holds the same mix. The mix is what a two-bit register with its write
+enable, synchronous clear and read term needs: the flip-flops hold QN only, so inverters restore polarity, NAND and
+NOR gates form the enable, clear and select terms, and the AND-OR and OR-AND gates each make a hold-or-load term in
+one cell. Two of the four flip-flops are the scan twins that the design's registers use, so that a new register bit
+can join a chain by metal; the other two serve bits that stay off the chains, such as a synchronizer stage. Every
+spare is a regular-threshold cell, the threshold that both levels use most.
+
+====================  =====  ==========================================================
+Cell                  Count  Typical use in a change
+====================  =====  ==========================================================
+``SDFHx1``            2      register bit that joins a chain
+``DFFHQNx1``          2      register bit off the chains
+``NAND2x1``           3      write enable, select and mux terms
+``NOR2x1``            3      clear terms
+``INVx1``             3      polarity, after QN
+``AO21x1``            1      load-or-hold term
+``OA21x2``            1      clear with priority
+``XOR2x1``            1      toggle, parity or compare
+``BUFx2``             1      drive of a long net, or hold delay
+``TIEHIx1``           1      tie of the inputs that idle high
+``TIELOx1``           2      ties of the inputs that idle low
+====================  =====  ==========================================================
+
+A cluster takes 2.537 um2. Every input of a spare is tied, and each of the three tie cells drives 12 inputs, under
+the top's fanout limit of 16. The flip-flops' data, clock, scan enable and scan input are tied low, so they load no
+clock tree and draw only leakage, and their outputs, like every spare output, drive nothing. They are on no chain
+until a change uses them.
+
+The flow places the clusters as fixed instances after the power grid and before the first global placement, so the
+design places round them. A cluster goes in two adjacent rows clear of taps, macros, their halos, keep-outs and the
+isolation fences. The clusters start from a diagonal lattice whose diamonds cover the core at the reach less 2 um.
+Each lattice point takes the nearest free spot within half the pitch, every point of the rows still out of reach gets
+a cluster of its own, and a cluster that only covers points which another already reaches is dropped. The reach is
+measured from every row's cell area, whether or not cells are later placed there. Every spare except the flip-flops
+is marked dont-touch, as are the tie nets, so repair, the tree and buffer removal leave them alone. The flip-flops
+are kept free of that mark because the tree builder stops on a dont-touch flip-flop. They have no timing path, so
+repair does not size them, and being fixed, nothing moves them.
+
+=========================  ===========================  ============================
+Item                       Tile                         Top
+=========================  ===========================  ============================
+reach rule                 20 um                        30 um
+lattice pitch              18 um                        28 um
+clusters                   16                           79
+spare cells                320                          1,580
+spare area                 40.6 um2, 1.1% of cells      200.4 um2, 2.7% of cells
+=========================  ===========================  ============================
+
+The top's share is above the tile's because its cell rows are split by 40 SRAMs and eight tiles into the spine, the
+memory rows' cell areas and the channels between tiles, and every piece needs a cluster within reach, while the top's
+cells fill only about a seventh of those rows. The spares add 0.7 points to the tile's utilization and 0.14 points to
+the top's. Their leakage is read from the sign-off power run's instance table by ``scripts/power_breakdown.py``, and
+the README gives it with the run.
+
+Equivalence leaves the spares out by name. They are added to the netlist by the layout flow, not by the RTL, so the
+project's own proof strips every instance and net named ``spare_*`` from its copy of the final netlist, and fails if
+a stripped cell drives a net that design logic reads. A spare is therefore never matched to design logic. The
+sign-off command's own checks read the final netlist with the spares in it, where they drive nothing.
+``make check-spares`` reads each routed level, counts the clusters and cells by kind, confirms that every spare is
+fixed, tied and unloaded and unchanged since placement, and measures the worst distance from any standard cell to its
+nearest cluster.
 
 Size
 ----

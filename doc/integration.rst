@@ -591,7 +591,8 @@ Spares are named ``spare_c<NNN>_<role>``, with ``NNN`` numbered from the south-w
 The tie nets are ``spare_c<NNN>_tie_lo0``, ``spare_c<NNN>_tie_lo1`` and ``spare_c<NNN>_tie_hi0``. They are fixed
 instances in the DEF, the netlist and the GDS of each level, with every input on a tie net and every output open. The
 spare flip-flops' clock pins are tied low, so they are not in any clock tree and are on no chain.
-``make check-spares`` lists the clusters of the layout that you receive, with each one's position, in
+Their positions are those of the fixed components named ``spare_*`` in each level's DEF. ``make check-spares``
+gives the count of clusters and cells and the worst reach of the layout that you receive, in
 ``build/<level>/reports/spares.txt``.
 
 To use a spare in a metal-only change, disconnect the inputs that the change needs from their tie net and connect

@@ -171,6 +171,9 @@ def build_graph(cells, kinds):
         kind = kinds[instance]
         if kind == "physical":
             continue
+        # Spare cells drive nothing, so their outputs are open in the netlist.
+        if instance.startswith("spare_"):
+            continue
         if kind != "macro" and not any(pin in OUTPUT_PINS for pin in pins):
             raise InputError(f"{instance} ({cell}) has no output pin that the script knows")
         for pin, nets in pins.items():
@@ -229,7 +232,7 @@ def trace_clocks(ports, cells, kinds, drivers, loads):
 
     # Check that the tree reaches every register and gate
     for instance, (cell, pins) in cells.items():
-        if kinds[instance] in ("register", "clock gate"):
+        if kinds[instance] in ("register", "clock gate") and not instance.startswith("spare_"):
             nets = pins.get("CLK")
             if not nets or nets[0] not in clock_nets:
                 raise InputError(f"the clock pin of {instance} ({cell}) is not reached from a clock port")

@@ -726,7 +726,7 @@ reach rule                 20 um                        30 um
 lattice pitch              18 um                        28 um
 clusters                   16                           79
 spare cells                320                          1,580
-spare area                 40.6 um2, 1.1% of cells      200.4 um2, 2.7% of cells
+spare area                 40.6 um2, 1.1% of cells      200.4 um2, 2.6% of cells
 =========================  ===========================  ============================
 
 The top's share is above the tile's because its cell rows are split by 40 SRAMs and eight tiles into the spine, the

@@ -34,8 +34,10 @@ set_input_delay {*}$shift -max 5000 -add_delay $inputs
 set_input_delay {*}$shift -min 0 -add_delay $inputs
 # Give scan_en its only delay without -add_delay, so that reading this file again after the tree replaces the
 # delay from before the tree instead of keeping it beside the new one.
-# A tile of shift group g+1 sees scan_en change 550 ps before its own edge, so its tree must be that fast.
-set_input_delay {*}$shift -max 9450 [get_ports scan_en]
+# scan_en changes only in a tester period without shift edges, so it has a whole period to reach every group's
+# flip-flops. The tile takes half of it, as in the shift mode's constraints, and the tester and the top's tree take
+# the rest.
+set_input_delay {*}$shift -max 5000 [get_ports scan_en]
 set_input_delay {*}$shift -min 0 [get_ports scan_en]
 set_output_delay {*}$shift -max 5000 -add_delay $outputs
 set_output_delay {*}$shift -min 0 -add_delay $outputs

@@ -9,7 +9,7 @@ STAGES = synth floorplan place cts grt route eco final views power-sources repor
 .PHONY: help tile top check-tile check-top signoff measure-top macro-views lane-counts test-check-floorplan test-measure measure-tile ci signoff-function handoff \
     check-spares check-spares-tile check-spares-top test-check-spares \
     gate-hold-checks check-gate-hold-checks test-gate-hold-checks \
-    prove-release test-prove-release prove-load-select test-prove-load-select \
+    prove-release test-prove-release prove-load-select test-prove-load-select test-handoff \
     $(addsuffix -tile,$(STAGES)) $(addsuffix -top,$(STAGES))
 
 help:
@@ -71,6 +71,7 @@ help:
 	@echo "  make test-prove-load-select the select proof must fail on a stale tile and on a write strobe without reset"
 	@echo "  make test-check-spares     the spare check must pass its good case and fail a removed spare,"
 	@echo "                             a floating spare input and a cell beyond reach"
+	@echo "  make test-handoff          the hand-off's constraint check must reject tests/cases/handoff_sources_missing.sdc"
 	@echo
 	@echo "A stage runs again only when the content of its inputs or its settings change."
 	@echo "Variables: BUILD_DIR (build), THREADS (8), VIEWS_STAGE (final), FORMAL_DIR (build/formal)."

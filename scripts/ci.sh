@@ -60,7 +60,7 @@ step check-tile make report-clock-tile
 # among them refreshes a level's stamps, which the top's layout does for the tile's views.
 (
     step check-scripts make test-check-floorplan test-measure test-equiv-bad test-flat-timing check-gate-hold-checks \
-        test-gate-hold-checks test-check-spares test-prove-release prove-load-select test-prove-load-select
+        test-gate-hold-checks test-check-spares test-prove-release prove-load-select test-prove-load-select test-handoff
     step prove-release make prove-release
     step equivalence-tile make equiv-tile
     step early-tile signoff run signoff/wre_tile.toml -j 2 --early build/wre_tile/placed.def --out "$out/so-early-tile"

@@ -6,6 +6,7 @@ import csv
 import hashlib
 import os
 import re
+import shlex
 import shutil
 import subprocess
 import sys
@@ -85,7 +86,12 @@ def check_view(entry):
     elif view == "spef":
         expect(re.search(rf'^\*DESIGN "{level}"', text, re.MULTILINE), path, f"not the SPEF of {level}")
     elif view == "sdc":
-        expect("create_clock" in open(path).read(), path, "no create_clock")
+        text = open(path).read()
+        expect("create_clock" in text, path, "no create_clock")
+        expect(text.startswith("# Hand-off constraints of "), path, "no header of the written constraints")
+        commands = [line for line in text.splitlines() if not line.lstrip().startswith("#")]
+        sources = [line for line in commands if re.search(r"(^|[;\[{])\s*source\s", line)]
+        expect(not sources, path, f"sources a file, which the hand-off does not carry: {sources[0] if sources else ''}")
 
 
 def level_entries(level, build, modes, rules):
@@ -106,11 +112,20 @@ def level_entries(level, build, modes, rules):
                     "mode": "all", "source": os.path.join(final, f"{level}.spef"),
                     "note": "the platform's only RC model, so it serves the SS, TT and FF corners"})
     for mode in modes:
-        sdc = os.path.join("constraints", f"{level}_{mode}.sdc")
-        sourced = re.findall(r"^\s*source\s+(\S+)", open(sdc).read() if os.path.isfile(sdc) else "", re.MULTILINE)
+        sdc = os.path.join(build, level, "handoff", f"{level}_{mode}.sdc")
         entries.append({"level": level, "view": "sdc", "corner": "all", "mode": mode, "source": sdc,
-                        "note": f"sources {' '.join(sourced)}" if sourced else ""})
+                        "note": sdc_note(sdc, os.path.join("constraints", f"{level}_{mode}.sdc"))})
     return entries
+
+
+def sdc_note(path, origin):
+    """Describe a written constraint file by the mode file and the sourced files that it was resolved from."""
+    header = head_text(path, 4096) if os.path.isfile(path) else ""
+    sourced = re.findall(r"^# Source resolved: (.+?)\s*$", header, re.MULTILINE)
+    note = f"{origin} with its budgets resolved on the final layout and SPEF"
+    if sourced:
+        note += f"; it sourced {' and '.join(sourced)}, and loads without them"
+    return note
 
 
 def main():
@@ -120,6 +135,8 @@ def main():
     parser.add_argument("--level", action="append", required=True, help="level name, once for each level")
     parser.add_argument("--modes", nargs="+", required=True, help="sign-off modes, each with constraints/LEVEL_MODE.sdc")
     parser.add_argument("--rc-rules", required=True, help="the platform's extraction rules")
+    parser.add_argument("--sdc-check", required=True,
+                        help="command that loads one delivered constraint file alone, with {level} and {mode} in it")
     arguments = parser.parse_args()
 
     try:
@@ -146,6 +163,20 @@ def main():
             rows.append({"file": os.path.relpath(target, arguments.out), "level": entry["level"], "view": entry["view"],
                          "corner": entry["corner"], "mode": entry["mode"], "commit": commit, "tree": tree,
                          "sha256": sha256(target), "bytes": os.path.getsize(target), "note": entry["note"]})
+
+        # Load each delivered constraint file alone, from the hand-off folder
+        failed = []
+        for entry in entries:
+            if entry["view"] != "sdc":
+                continue
+            print(f"handoff: loading the {entry['mode']} constraints of {entry['level']} from {arguments.out} alone",
+                  flush=True)
+            command = arguments.sdc_check.format(level=entry["level"], mode=entry["mode"])
+            if subprocess.run(shlex.split(command), check=False).returncode != 0:
+                failed.append(f"{entry['level']} {entry['mode']}")
+        if failed:
+            raise HandoffError(f"the constraints of {', '.join(failed)} do not load from the hand-off folder alone; "
+                               "no manifest written")
 
         # Write the manifest
         manifest = os.path.join(arguments.out, "manifest.csv")

@@ -65,6 +65,9 @@ step tile-shift-power python3 scripts/tile_power.py "$BUILD_DIR/signoff/wre_tile
 signoff_level wre_top 10 4 -D tile_power="$tile_shift_power"
 wait $own_checks
 
+# Hand-off views of both levels, each mode's constraints loaded alone from the hand-off folder
+step handoff make handoff BUILD_DIR="$BUILD_DIR"
+
 # Idle standard-cell power of the whole engine: the top's cells and eight tiles', each from its own run
 tiles() {
     for tile in 0 1 2 3 4 5 6 7; do
@@ -78,7 +81,7 @@ step idle-power python3 scripts/measure_power.py \
 # Every step must have passed; one without a result did not run.
 failed=()
 for name in tile check-tile top check-top wre_tile wre_tile-shift wre_tile-idle tile-shift-power wre_top wre_top-shift wre_top-idle \
-    spares measure-tile measure-top flat-timing netlist-simulations equivalence idle-power; do
+    spares measure-tile measure-top flat-timing netlist-simulations equivalence handoff idle-power; do
     if [ "$(cat "$results/$name" 2>/dev/null)" != passed ]; then
         failed+=("$name")
     fi

@@ -118,14 +118,24 @@ Runs
        gets ERROR. A NULL packet is offered through every reset and must be taken in the first cycle in which
        ``ld_ready`` rises. After ``CORE_RESET`` reads 0 the next core write is accepted. Checks that the AHB registers
        keep their values, that the cut job leaves no interrupt, that a cut packet ends without ``wf_last``, and that
-       the following jobs pass.
-     - R6, R7, R9; Resets, Load stream, Waveform stream
+       the following jobs pass. Then a START is written with its address phase sampled from 7.75 ns before ``rst_n``
+       falls to 10.75 ns after, in steps of 0.5 ns, and ``JOB_CONFIG``, the descriptors and BIST_START from 1.75 ns
+       before to 10.75 ns after. Every write sampled after the fall must get ERROR and change nothing, with
+       ``JOB_BUSY``, ``BIST_BUSY`` and ``REQUEST_PENDING`` low, and no job or BIST may follow the reset. Last,
+       ``rst_n`` falls between two ``clk`` edges of a vector packet of 128 beats at one beat a cycle, just before data
+       beat 30, 47, 70, 124 or 125 (so that the beat with ``ld_last`` meets the fourth or the third edge after the
+       fall), and on a closed core clock gate with ``ld_valid`` rising after each edge from the third before the fall
+       to the fourth after it. It is held 30 ns, the rest of the packet is abandoned, and the tile is read back: every
+       beat taken must be in its bank word.
+     - R6, R7, R9; Resets, Load stream, Waveform stream, Register map
    * - ``+test=reset_ahb``
      - ``hresetn`` alone for 24 ns in evaluation, in readback and while idle. ``ID`` is read in the address phase that
        follows the second rising ``hclk`` edge after the release, and ``JOB_CONFIG`` is written in the next one. The
        job must be gone, ``IRQ_ENABLE``, ``JOB_CONFIG`` and the descriptors must read 0, and the counters restart.
-       ``ahb_hreadyout`` must stay high and ``ahb_hresp`` low in reset. A normal job follows.
-     - R6; Resets
+       ``ahb_hreadyout`` must stay high and ``ahb_hresp`` low in reset. Then ``hresetn`` cuts vector packets at the
+       same beats, and on a closed core clock gate, as ``rst_n`` does in ``+test=reset_core``, and every beat taken
+       must be in its bank word. A normal job follows.
+     - R6, R9; Resets, Load stream
    * - ``+test=reset_cross``
      - Random AHB and load activity from the start state, then both resets at 24 ns. Then ``rst_n``, ``hresetn``
        and both together, each 24 ns long and asserted 0 to 23 core cycles after a START write, while ``wf_ready`` is
@@ -199,8 +209,8 @@ The bench takes these readings where the specification leaves a detail open.
 
 - On a missing ``ld_last``, beat ``count`` itself is written and only the following beats are dropped.
 - A reset of the core clears the job flags, and a job cut by a reset sets no ``JOB_DONE``. Bank contents survive a
-  reset of the core, except for the words of a packet that the reset cut, and every vector is unknown after a reset
-  during evaluation.
+  reset of the core. A packet that the reset cut keeps every word that a beat taken before the reset wrote, and the
+  words after them are unknown. Every vector is unknown after a reset during evaluation.
 - ``LOAD_ERROR`` is checked only until the next reset, which clears it. The bench makes no assumption about START.
 - ``EVAL_CYCLES`` is compared exactly only when no level waits. For other programs it must lie between the no-wait
   span with a 6-cycle barrier and that span plus 64 cycles a level and 8 cycles a fetch.
@@ -216,8 +226,9 @@ The bench takes these readings where the specification leaves a detail open.
 What is not checked
 -------------------
 
-- The cycle in which ``ld_ready`` falls after a reset is asserted is not given in cycles, so the bench only bounds it.
-  It cannot see whether the core's logic is already in reset in that cycle.
+- No port shows the edge at which the core enters reset while the load stream runs, so the bench only bounds the
+  cycle in which ``ld_ready`` falls after a reset is asserted. It checks instead that every beat taken before that is
+  written.
 - ``scan_out`` is not checked. The specification gives it no value once the chains are stitched, and the netlists
   that the bench also runs on have them. The shift run serves as the activity source for shift-mode power.
 - ``BIST_FAIL_LOW``, ``BIST_FAIL_HIGH`` and ``BIST_FAIL`` in ``STATUS`` are only checked to be 0, because no port can

@@ -398,9 +398,10 @@ package wre_model_pkg;
     endfunction
 
     // Reset of the core: the load unit drops through the next ld_last
+    // Every beat taken before the reset is written, so only the words of a cut packet that no beat reached are lost.
     function void core_reset();
       if (load_state == LOAD_DATA) begin
-        forget_range(load_kind, load_tile, load_start, load_total);
+        forget_range(load_kind, load_tile, load_start + load_index, load_total - load_index);
       end
       load_state = LOAD_DROP;
       load_count = 0;

@@ -1159,11 +1159,220 @@ module wre_top_tb;
     bank_meetings();
   endtask
 
+  // Reset entry, part of runs 7 and 8
+
+  // Data beats offered at the first edge after the fall. With 124 the beat with ld_last meets the fourth edge, with
+  // 125 the third.
+  localparam int ENTRY_FIRST[5] = '{30, 47, 70, 124, 125};
+  localparam int ENTRY_PERCENT[8] = '{30, 55, 80, 45, 95, 20, 65, 50};
+
+  // Drop the reset a fraction of a cycle after the current rising clk edge (edge 0), hold it 30 ns, and count the
+  // handshakes at edges 1 to 5. The packet on the stream is abandoned at edge 5, before reset_pulse queues the NULL
+  // packet.
+  task automatic reset_entry(bit core, bit ahb, real fraction, string what, output int beats, output int last_edge);
+    int counted;
+    int last;
+    counted = 0;
+    last = 0;
+    fork
+      begin
+        #(fraction * clk_period_ns);
+        reset_pulse(core, ahb, 30.0, 1'b0, 1'b0, 1'b0, what);
+      end
+      begin
+        for (int edge_index = 1; edge_index <= 5; edge_index++) begin
+          @(negedge clk);
+          if (ld_valid && ld_ready) begin
+            counted++;
+            last = edge_index;
+          end
+        end
+        u_load.flush();
+      end
+    join
+    beats = counted;
+    last_edge = last;
+  endtask
+
+  // Read back the tile's 128 words once the core is out of reset
+  task automatic entry_readback(bit ahb, int tile, string what);
+    descriptor_t [DESCRIPTORS-1:0] desc;
+    u_load.wait_idle();
+    if (ahb) ahb_write(REG_IRQ_ENABLE, IRQ_JOB_DONE | IRQ_BIST_DONE);
+    ahb_poll(REG_STATUS, 32'h0, STATUS_CORE_RESET, 10, {what, ": CORE_RESET after the reset"});
+    desc = '0;
+    desc[0] = descriptor(tile, 0, BANK_WORDS);
+    run_job(1'b0, 1, desc, -1, $sformatf("%s, readback of tile %0d", what, tile));
+  endtask
+
+  // Cut a vector packet of 128 beats, offered at one beat a cycle, after the edge that takes data beat first - 1
+  task automatic cut_packet(bit core, bit ahb, int tile, int first, real fraction, string what);
+    int seen;
+    int beats;
+    int last_edge;
+    u_load.wait_idle();
+    send_vectors(tile, 0, BANK_WORDS);
+
+    // Count the packet's handshakes up to edge 0
+    seen = 0;
+    while (seen <= first) begin
+      @(negedge clk);
+      if (ld_valid && ld_ready) seen++;
+    end
+    @(posedge clk);
+    reset_entry(core, ahb, fraction, what, beats, last_edge);
+    note($sformatf("%s: data beats %0d to %0d taken at edges 1 to %0d%s", what, first, first + beats - 1, last_edge,
+                   first + beats == BANK_WORDS ? ", the last with ld_last" : ""));
+
+    // Check that the beats were taken as data, not dropped after an earlier reset
+    if (model.load_kind != KIND_VECTORS || model.load_tile != tile || model.load_index != first + beats) begin
+      fail($sformatf("%s: the model did not take the packet's beats as data", what));
+    end
+    entry_readback(ahb, tile, what);
+  endtask
+
+  // Offer a vector packet to a closed core clock gate, ld_valid rising after edge rise, with the reset falling
+  // between edges 0 and 1
+  task automatic cut_closed_gate(bit core, bit ahb, int tile, int rise, real fraction, string what);
+    int beats;
+    int last_edge;
+    expect_gate_closes(4, what);
+
+    // Number the next rising edge -3
+    fork
+      begin
+        repeat (rise + 3) @(negedge clk);
+        send_vectors(tile, 0, BANK_WORDS);
+      end
+      begin
+        repeat (3) @(negedge clk);
+        @(posedge clk);
+        reset_entry(core, ahb, fraction, what, beats, last_edge);
+      end
+    join
+    if (beats == 0) begin
+      note({what, ": no beat taken after the fall"});
+    end else begin
+      note($sformatf("%s: beats taken at edges %0d to %0d", what, last_edge - beats + 1, last_edge));
+    end
+    entry_readback(ahb, tile, what);
+  endtask
+
+  // Cut vector packets by one reset at several beats, then around ld_valid rising on a closed core clock gate
+  task automatic entry_loads(bit core, bit ahb, string name, int tile_offset);
+    note($sformatf("%s between two clk edges of a vector packet at one beat a cycle; every beat taken must be written",
+                   name));
+    for (int i = 0; i < 5; i++) begin
+      cut_packet(core, ahb, (i + tile_offset) % TILES, ENTRY_FIRST[i], ENTRY_PERCENT[(i + tile_offset) % 8] / 100.0,
+                 $sformatf("%s before data beat %0d", name, ENTRY_FIRST[i]));
+    end
+    note($sformatf("%s on a closed core clock gate, ld_valid rising after edges -3 to 4", name));
+    for (int rise = -3; rise <= 4; rise++) begin
+      cut_closed_gate(core, ahb, (rise + 3 + tile_offset) % TILES, rise,
+                      ENTRY_PERCENT[(rise + 3 + tile_offset) % 8] / 100.0,
+                      $sformatf("%s, ld_valid rising after edge %0d on a closed gate", name, rise));
+    end
+  endtask
+
+  // Write a core register or CTRL with the address phase sampled offset ns after rst_n falls (before it, if offset
+  // is negative), rst_n held 24 ns. A register write flips the bits of value.
+  task automatic write_at_reset(real offset, bit [11:0] addr, bit [31:0] value, string what);
+    bit [31:0] mask;
+    bit [31:0] old_value;
+    bit [31:0] data;
+    bit [31:0] rdata;
+    bit resp;
+    bit refuse;
+    real fall;
+    string when;
+    refuse = offset > 0.0;
+    when = $sformatf("%s sampled %0.2f ns %s rst_n fell", what, refuse ? offset : -offset, refuse ? "after" : "before");
+    mask = (addr == REG_JOB_CONFIG) ? JOB_CONFIG_MASK : RB_DESC_MASK;
+    old_value = 32'h0;
+    data = value;
+    if (addr != REG_CTRL) begin
+      ahb_read(addr, old_value);
+      data = old_value ^ value;
+    end
+    u_wave.cut_allowed = 1'b1;
+
+    // Time the fall from the address phase, which is sampled at the sixth rising hclk edge from here
+    u_ahb.cycle();
+    fall = $realtime - u_ahb.drive_ns + 6.0 * hclk_period_ns - offset;
+    fork
+      begin
+        #(fall - $realtime);
+        rst_n = 1'b0;
+        #(24.0);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (5) u_ahb.cycle();
+        ahb_access(1'b1, addr, 3'd2, data, rdata, resp, 1'b1);
+        if (resp != refuse) begin
+          fail($sformatf("%s: %s, expected %s", when, resp ? "ERROR" : "OKAY", refuse ? "ERROR" : "OKAY"));
+        end
+        if (addr != REG_CTRL) begin
+          ahb_expect(addr, refuse ? old_value : data, mask, when, 1'b1);
+        end else if (refuse) begin
+          ahb_expect(REG_STATUS, 32'h0, STATUS_JOB_BUSY | STATUS_BIST_BUSY | STATUS_REQUEST_PENDING,
+                     {when, ": STATUS after the refused write"}, 1'b1);
+        end
+      end
+    join
+    model.core_reset();
+    send_null();
+    wait_ld_ready(12, when);
+
+    // Check that nothing starts after the reset
+    fork
+      repeat (30) begin
+        @(negedge clk);
+        if (wf_valid) fail({when, ": wf_valid rose after the reset"});
+      end
+      begin
+        ahb_poll(REG_STATUS, 32'h0, STATUS_CORE_RESET, 10, {when, ": CORE_RESET after the reset"});
+        ahb_expect(REG_STATUS, expected_status(), STATUS_MASK, {when, ": STATUS after the reset"});
+        ahb_expect(REG_IRQ_STATUS, 32'h0, IRQ_MASK, {when, ": IRQ_STATUS after the reset"});
+      end
+    join
+    ahb_expect(REG_STATUS, 32'h0, STATUS_JOB_BUSY | STATUS_BIST_BUSY | STATUS_REQUEST_PENDING,
+               {when, ": STATUS 30 cycles after the reset"});
+    ahb_expect(REG_JOB_COUNT, 32'h0, 32'hFFFF, {when, ": JOB_COUNT after the reset"});
+    if (addr != REG_CTRL) ahb_expect(addr, refuse ? old_value : data, mask, {when, ": value after the reset"});
+    u_wave.cut_allowed = 1'b0;
+  endtask
+
+  // START, then the other core writes, swept across the fall of rst_n
+  task automatic entry_writes();
+    irq_may = 1'b0;
+    u_wave.ready_percent = 0;
+    note("reset_core: START sampled from 7.75 ns before rst_n falls to 10.75 ns after, in steps of 0.5 ns");
+    for (int step = 0; step < 38; step++) begin
+      ahb_write(REG_JOB_CONFIG, 32'h1);
+      ahb_write(REG_RB_DESC0, descriptor_register(descriptor(0, 0, BANK_WORDS)));
+      write_at_reset(0.5 * step - 7.75, REG_CTRL, CTRL_START, "START");
+    end
+    note({"reset_core: JOB_CONFIG, RB_DESC0 to RB_DESC3 and BIST_START sampled from 1.75 ns before rst_n falls to ",
+          "10.75 ns after"});
+    for (int step = 0; step < 26; step++) begin
+      real offset;
+      offset = 0.5 * step - 1.75;
+      case (step % 6)
+        0: write_at_reset(offset, REG_JOB_CONFIG, 32'h0000_0103, "JOB_CONFIG");
+        5: write_at_reset(offset, REG_CTRL, CTRL_BIST_START, "BIST_START");
+        default: write_at_reset(offset, REG_RB_DESC0 + 4 * (step % 6 - 1), (32'(rng.bits64()) & RB_DESC_MASK) | 32'h1,
+                                $sformatf("RB_DESC%0d", step % 6 - 1));
+      endcase
+    end
+    u_wave.ready_percent = 100;
+  endtask
+
   // Run 7: core reset alone
   task automatic test_reset_core();
     descriptor_t [DESCRIPTORS-1:0] desc;
     wre_job_result r;
-    watchdog_ns = 15000.0;
+    watchdog_ns = 25000.0;
     bring_up(30.0);
     for (int t = 0; t < TILES; t++) begin
       send_vectors(t, 0, 64);
@@ -1241,6 +1450,10 @@ module wre_top_tb;
     ahb_expect(REG_IRQ_STATUS, 32'h0, IRQ_MASK, "IRQ_STATUS after a reset during readback");
     u_wave.ready_percent = 100;
     run_job(1'b0, DESCRIPTORS, desc, -1, "readback after the reset during readback");
+
+    // Core writes from the first hclk edge of the reset, and reset entry in a load packet
+    entry_writes();
+    entry_loads(1'b1, 1'b0, "rst_n", 0);
     read_all("after the core resets");
   endtask
 
@@ -1323,6 +1536,9 @@ module wre_top_tb;
     // AHB reset while idle
     hresetn_pulse(24.0, 1'b0, "AHB reset while idle");
     ahb_write(REG_IRQ_ENABLE, IRQ_JOB_DONE | IRQ_BIST_DONE);
+
+    // Reset entry in a load packet
+    entry_loads(1'b0, 1'b1, "hresetn", 3);
 
     // A normal job afterwards
     for (int t = 0; t < TILES; t++) begin

@@ -202,10 +202,11 @@ Formal proofs on the RTL
 ------------------------
 
 Two proofs cover what the gate hold check cannot. ``make prove-release`` shows that the unit clock gates and the
-load data isolation of release 1.3 leave every register as release 1.2 had it, and ``make prove-load-select`` shows
-that the isolation's select and data are right at every bank write. Both start from any register values (the two
-releases of the first proof from the same ones) with the core in reset, so a missing reset term shows. Run them from the project's root. They write to ``build/formal/``
-(``FORMAL_DIR``) and run at most 4 provers at once (``FORMAL_JOBS``).
+load data isolation of release 1.3 leave every register as release 1.2 had it, with both releases on the current core
+reset entry, and ``make prove-load-select`` shows that the isolation's select and data are right at every bank write.
+Both start from any register values (the two releases of the first proof from the same ones) with the core in reset,
+so a missing reset term shows. Run them from the project's root. They write to ``build/formal/`` (``FORMAL_DIR``) and
+run at most 4 provers at once (``FORMAL_JOBS``).
 
 Yosys reads the RTL (``read_slang``) with a harness from ``tests/formal/``, flattens it and folds the test clock
 muxes, whose ``test_mode`` is held at 0. ``scripts/clock_gates_as_enables.py`` then reads every clock gate as an
@@ -221,12 +222,20 @@ Release 1.2 equivalence
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make prove-release`` takes release 1.2's RTL from its commit (``6557a92``, ``RELEASE_1_2``) into the build folder,
-renames its modules with the prefix ``rel_``, and proves four units against it side by side. In each harness the two
-releases get the same inputs and start from one state. Every output, and every register that both releases have,
-paired by name, must agree at every cycle after the first. A register that only one release has fails the proof,
-except the load unit's select register, which the next proof covers. The harnesses also state the invariants that
-hold the induction to reachable states (for example, the scheduler's evaluation registers are idle outside START to
-FLUSH, and the BIST stages and flags are empty between runs), which are proved with the rest.
+applies ``tests/formal/release_reset_entry.diff`` to it, renames its modules with the prefix ``rel_``, and proves four
+units against it side by side. The patch gives release 1.2 the core reset entry of the current RTL, so the reference
+is release 1.2 with that entry:
+
+- two-stage reset synchronizers into ``clk``, followed by the ``core_rst_early`` and ``core_rst`` registers
+- ``ld_ready``'s register low from ``core_rst_pre``, one edge ahead of ``core_rst_early``
+- ``rst_n`` taken into ``hclk`` by a reset synchronizer of its own, whose output blocks core writes in the AHB unit
+
+The script fails when the patch does not apply in full. In each harness the two releases get the same inputs and start
+from one state. Every output, and every register that both releases have, paired by name, must agree at every cycle
+after the first. A register that only one release has fails the proof, except the load unit's select register, which the
+next proof covers. The harnesses also state the invariants that hold the induction to reachable states (for example, the
+scheduler's evaluation registers are idle outside START to FLUSH, and the BIST stages and flags are empty between runs),
+which are proved with the rest.
 
 .. list-table::
    :header-rows: 1
@@ -239,22 +248,22 @@ FLUSH, and the BIST stages and flags are empty between runs), which are proved w
    * - ``xbar``
      - the crossbar with both halves, every input free
      - 33
-     - 116 s
+     - 86 s
    * - ``load``
-     - the load unit behind the core's root gate, with the core reset register as in the top
+     - the load unit behind the core's root gate, with the core reset registers as in the top
      - 19
-     - 3 s
+     - 2 s
    * - ``sched``
      - the scheduler behind the root gate. Each tile's ``err`` is a register behind the tile's root gate (enabled by
        ``clk_en`` or the tile's reset) that takes any value, and ``tile_rst_n`` is registered as in the top
      - 155
-     - 144 s
+     - 120 s
    * - ``top``
      - ``wre_top`` with the tiles, the SRAMs, the AHB unit, the crossings, the readback unit, the scheduler, the
-       crossbar and the AHB reset synchronizer as boxes. The load unit, store, BIST unit and stages, SRAM wrappers,
-       isolation cells and root gate are proved
-     - 137
-     - 305 s
+       crossbar and both reset synchronizers into ``hclk`` as boxes. The load unit, store, BIST unit and stages, SRAM
+       wrappers, isolation cells, core reset registers and root gate are proved
+     - 138
+     - 255 s
 
 A box of release 1.3 and its release 1.2 partner share their outputs, and their inputs must agree. An SRAM's address,
 write enable and data need agree only while the SRAM is enabled, read or written, as the project's SRAM models read
@@ -264,14 +273,14 @@ the specification's 24 ns (33 cycles). The top's harness runs the AHB clock as t
 
 The script prints, for each unit, the registers paired, the gates read and the verdict with its time, and ends with
 ``release equivalence: PASS, 4 of 4 units equal to release 1.2 register by register`` or a line that names the
-units that failed. A register is counted once whatever its width. All four took 320 s side by side.
+units that failed. A register is counted once whatever its width. All four took 264 s side by side.
 
 Load data isolation select
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make prove-load-select`` proves the top's RTL with the tiles, the SRAMs, the AHB unit, the crossings, the readback
-unit, the scheduler, the crossbar, the BIST unit and the AHB reset synchronizer as boxes whose outputs take any
-value. A reference in the harness follows the packets from the port register of the load unit, independently of the
+unit, the scheduler, the crossbar, the BIST unit and both reset synchronizers into ``hclk`` as boxes whose outputs take
+any value. A reference in the harness follows the packets from the port register of the load unit, independently of the
 unit's select: after a reset every beat up to ``ld_last`` is dropped, the beat after a last beat is a header, and a
 header of program or vector words opens a packet of its tile. Each data beat of an open packet may be written at the
 next edge. The properties, named as the script prints them on a failure:
@@ -299,7 +308,7 @@ next edge. The properties, named as the script prints them on a failure:
    * - ``program_write_in_program_packet``, ``vector_write_in_vector_packet``, ``one_kind_of_write``
      - instruction banks are written from program packets and vector banks from vector packets, never both at once
 
-The proof took 7 s (11 s in all). Note that the select register has no reset. From power-up until the first load
+The proof took 7 s (12 s in all). Note that the select register has no reset. From power-up until the first load
 write it keeps its power-up value, which need not be one-hot or 0, so ``select_one_hot`` starts at that write. No bank
 is written in that time, so only the branches' power is at stake.
 
@@ -456,7 +465,7 @@ Each script must fail on the bad inputs in ``tests/cases/`` with the line shown.
    * - ``release_job_start_missed.sed`` (``make test-prove-release``)
      - the load unit's control gate enable without ``job_start``, so LOAD_ERROR is not cleared by a start while the
        gate is closed
-     - ``load: FAIL, differs from release 1.2: assert (new_load_error == old_load_error) at step 10``
+     - ``load: FAIL, differs from release 1.2: assert (new_load_error == old_load_error) at step 11``
    * - ``load_select_stale_tile.sed`` (``make test-prove-load-select``)
      - the load unit's select taken from the previous packet's tile
      - ``FAIL  written_tile_is_packet_tile at step 13``

@@ -3,6 +3,7 @@
 module wre_ahb (
   input  logic         hclk,
   input  logic         ahb_rst,
+  input  logic         core_input_reset_h,
   input  logic         core_in_reset_h,
 
   // AHB-Lite slave
@@ -104,7 +105,8 @@ module wre_ahb (
 
   // Count a START or BIST_START still in its data phase as pending
   assign start_in_data_phase = write_ctrl & (ahb_hwdata[0] | ahb_hwdata[1]);
-  assign core_blocked = core_in_reset_h | request_pending | job_busy | bist_busy | start_in_data_phase;
+  assign core_blocked = core_input_reset_h | core_in_reset_h | request_pending | job_busy | bist_busy |
+    start_in_data_phase;
   assign transfer_error = size_error | (core_target & core_blocked);
 
   // Two-cycle ERROR response

@@ -2,6 +2,7 @@
 
 module wre_load (
   input  logic         clk,
+  input  logic         core_rst_pre,
   input  logic         core_rst_early,
   input  logic         core_rst,
   input  logic         scan_en,
@@ -79,11 +80,12 @@ module wre_load (
   logic         control_enable;
   logic         control_clock;
 
-  // Ready from a register, low from the cycle before the core's reset
-  // It runs on the free clock and is high only in cycles whose closing edge passes the core clock gate, so that no
-  // beat is offered to a stopped core.
+  // Ready from a register, low from two cycles before the core's reset
+  // A beat taken in the cycle before the reset would be cleared from the port register before its write. ready runs
+  // on the free clock and is high only in cycles whose closing edge passes the core clock gate, so that no beat is
+  // offered to a stopped core.
   always_ff @(posedge free_clk) begin
-    ready <= !(core_rst_early | core_rst | load_stop) & clock_on_next;
+    ready <= !(core_rst_pre | core_rst_early | core_rst | load_stop) & clock_on_next;
   end
 
   assign ld_ready = ready;

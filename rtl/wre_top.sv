@@ -50,10 +50,12 @@ module wre_top (
   // Resets
   logic rst_n_synced;
   logic hresetn_synced;
+  logic core_rst_pre;
   logic core_rst_early;
   logic core_rst;
   logic [7:0] tile_rst_n;
   logic ahb_rst;
+  logic core_input_reset_h;
   logic core_in_reset_h;
 
   // AHB unit and crossing
@@ -203,7 +205,7 @@ module wre_top (
 
   // Synchronize both resets into the core clock
   wre_sync #(
-    .STAGES (3),
+    .STAGES (2),
     .WIDTH  (1)
   ) u_reset_core_sync (
     .clk      (core_clock),
@@ -212,7 +214,7 @@ module wre_top (
   );
 
   wre_sync #(
-    .STAGES (3),
+    .STAGES (2),
     .WIDTH  (1)
   ) u_reset_ahb_to_core_sync (
     .clk      (core_clock),
@@ -220,10 +222,13 @@ module wre_top (
     .data_out (hresetn_synced)
   );
 
-  assign core_rst_early = !(rst_n_synced & hresetn_synced);
+  // Core reset registers
+  // core_rst_pre and core_rst_early lead core_rst by two edges and one, so that ld_ready is already low at the edge
+  // at which the load logic would take a beat it can no longer write.
+  assign core_rst_pre = !(rst_n_synced & hresetn_synced);
 
-  // Core reset register
   always_ff @(posedge core_clock) begin
+    core_rst_early <= core_rst_pre;
     core_rst <= core_rst_early;
   end
 
@@ -241,6 +246,15 @@ module wre_top (
     .reset_out  (ahb_rst)
   );
 
+  // Core reset input seen from the AHB clock
+  // rst_n is taken into hclk at once, because the core's own reset state reaches hclk only after the core is in
+  // reset. Core writes get ERROR from the first hclk edge after rst_n falls.
+  wre_reset_sync u_reset_core_input_sync (
+    .clk        (ahb_clock),
+    .reset_in_n (rst_n),
+    .reset_out  (core_input_reset_h)
+  );
+
   // Core reset register seen from the AHB clock
   // The core's own reset state is sent, not rst_n, so that a reset through hresetn shows in CORE_RESET as well.
   wre_sync #(
@@ -256,6 +270,7 @@ module wre_top (
   wre_ahb u_ahb (
     .hclk                (ahb_clock),
     .ahb_rst             (ahb_rst),
+    .core_input_reset_h  (core_input_reset_h),
     .core_in_reset_h     (core_in_reset_h),
     .ahb_hsel            (ahb_hsel),
     .ahb_haddr           (ahb_haddr[11:2]),
@@ -340,6 +355,7 @@ module wre_top (
   // Load stream
   wre_load u_load (
     .clk             (core_clock_gated),
+    .core_rst_pre    (core_rst_pre),
     .core_rst_early  (core_rst_early),
     .core_rst        (core_rst),
     .scan_en         (scan_en),

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Sequential equivalence of the changed units with their RTL of an earlier release."""
+"""Sequential equivalence of the changed units with their RTL of an earlier release, with the current core reset
+entry patched in."""
 
 import argparse
 import concurrent.futures
@@ -15,6 +16,10 @@ from formal_run import CELLS, MACROS, design_sources, enable_summary, log_lines,
     slang_command, source_line
 
 PREFIX = "rel_"
+
+# Release 1.2 takes the current RTL's core reset entry before the renaming, because that entry changes the load
+# unit, the top and the AHB unit's ports.
+RELEASE_PATCH = "tests/formal/release_reset_entry.diff"
 
 # Units: harness, top of the new release, boxes, registers that only the new release has, depth of the induction
 # and of the search for a difference after an undecided induction
@@ -76,21 +81,45 @@ def say(unit, text):
 
 
 def extract_release(commit, folder):
-    """Write the release's RTL into the folder, every module and package renamed with the prefix."""
+    """Write the release's RTL with the patch into the folder, every module and package renamed with the prefix."""
     os.makedirs(folder, exist_ok=True)
     shown = subprocess.run(["git", "show", f"{commit}:designs/wre_top.json"], capture_output=True, text=True)
     if shown.returncode != 0:
         raise SystemExit(f"release equivalence: FAIL, cannot read the release's design file at {commit}")
-    files = []
-    for path in json.loads(shown.stdout)["files"]:
+    paths = json.loads(shown.stdout)["files"]
+
+    # Take the files as the release has them
+    source = os.path.join(folder, "source")
+    for path in paths:
         shown = subprocess.run(["git", "show", f"{commit}:{path}"], capture_output=True, text=True)
         if shown.returncode != 0:
             raise SystemExit(f"release equivalence: FAIL, {path} is not in {commit}")
+        os.makedirs(os.path.dirname(os.path.join(source, path)), exist_ok=True)
+        with open(os.path.join(source, path), "w") as handle:
+            handle.write(shown.stdout)
+
+    # Apply the patch whole or not at all
+    patch = os.path.abspath(RELEASE_PATCH)
+    command = ["patch", "-p1", "--batch", "--forward", "--fuzz=0", "--no-backup-if-mismatch", "-d", source,
+               "-i", patch]
+    for check in (["--dry-run"], []):
+        applied = subprocess.run(command + check, capture_output=True, text=True)
+        if applied.returncode != 0:
+            for line in (applied.stdout + applied.stderr).splitlines():
+                print(line, flush=True)
+            raise SystemExit(f"release equivalence: FAIL, {RELEASE_PATCH} does not apply to the release at {commit}")
+    patched = [line.split()[-1] for line in applied.stdout.splitlines() if line.startswith("patching file")]
+
+    # Rename the modules and packages
+    files = []
+    for path in paths:
+        with open(os.path.join(source, path)) as handle:
+            text = handle.read()
         target = os.path.join(folder, PREFIX + os.path.basename(path))
         with open(target, "w") as handle:
-            handle.write(re.sub(r"\bwre_", PREFIX + "wre_", shown.stdout))
+            handle.write(re.sub(r"\bwre_", PREFIX + "wre_", text))
         files.append(target)
-    return files
+    return files, patched
 
 
 def list_registers(work, files, top, boxes):
@@ -231,7 +260,7 @@ def main():
     unknown = [unit for unit in arguments.units if unit not in UNITS]
     if unknown:
         raise SystemExit(f"release equivalence: FAIL, no unit {', '.join(unknown)}")
-    for tool in ("yosys", "sby", "git"):
+    for tool in ("yosys", "sby", "git", "patch"):
         if shutil.which(tool) is None:
             raise SystemExit(f"release equivalence: FAIL, {tool} is not installed")
     arguments.work = os.path.abspath(arguments.work)
@@ -244,13 +273,14 @@ def main():
         raise SystemExit(f"release equivalence: FAIL, {arguments.release} is no commit of this repository")
     release_folder = os.path.join(arguments.work, "release")
     shutil.rmtree(release_folder, ignore_errors=True)
-    old_files = extract_release(commit.stdout.strip(), release_folder)
+    old_files, patched = extract_release(commit.stdout.strip(), release_folder)
     try:
         new_files = design_sources(arguments.replace)
     except SystemExit as error:
         raise SystemExit(f"release equivalence: {error}")
     print(f"release equivalence: release 1.2 is {commit.stdout.strip()[:12]}, its RTL in {release_folder} "
           f"({len(old_files)} files); units {' '.join(arguments.units)}", flush=True)
+    print(f"release equivalence: {RELEASE_PATCH} applied to {', '.join(patched)} of the release", flush=True)
     for path in arguments.replace:
         print(f"release equivalence: {path} stands in for rtl/{os.path.basename(path)}", flush=True)
 

@@ -13,7 +13,7 @@ export FLOW_SDC = $(SDC_FILE)
 FLOW_SDC_SOURCES = $(PROJECT_ROOT)/constraints/shift_budgets.tcl
 
 # Cells
-# The AHB reset synchronizer asserts asynchronously, so the top keeps the flip-flop with set and reset.
+# The reset synchronizers in hclk assert asynchronously, so the top keeps the flip-flop with set and reset.
 export FLOW_DONT_USE := $(filter-out DFFASRHQN*,$(FLOW_DONT_USE))
 # Layout may use the delay cells HB1xp67 to HB4xp67, which the platform bars with every fractional-drive cell. Hold
 # repair buys about twice the delay for the area with them that it buys with BUFx2: hold buffers were 12.25% of the

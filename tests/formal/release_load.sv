@@ -2,7 +2,7 @@
 
 module release_load (
   input  logic         clk,
-  input  logic         core_rst_early,
+  input  logic         core_rst_pre,
   input  logic         ld_valid,
   input  logic [255:0] ld_data,
   input  logic         ld_last,
@@ -16,6 +16,7 @@ module release_load (
   logic         power_up = 1'b1;
   logic         checking;
   logic         reset_done = 1'b0;
+  logic         core_rst_early = 1'b1;
   logic         core_rst = 1'b1;
   logic [2:0]   reset_age = 3'd0;
   logic         core_clock_gated;
@@ -49,8 +50,9 @@ module release_load (
   logic         old_load_error;
   logic [15:0]  old_load_count;
 
-  // Core reset register and root gate, as in the top
+  // Core reset registers and root gate, as in the top
   always_ff @(posedge clk) begin
+    core_rst_early <= core_rst_pre;
     core_rst <= core_rst_early;
   end
 
@@ -68,6 +70,7 @@ module release_load (
 
   wre_load u_new (
     .clk             (core_clock_gated),
+    .core_rst_pre    (core_rst_pre),
     .core_rst_early  (core_rst_early),
     .core_rst        (core_rst),
     .scan_en         (1'b0),
@@ -93,6 +96,7 @@ module release_load (
 
   rel_wre_load u_old (
     .clk             (core_clock_gated),
+    .core_rst_pre    (core_rst_pre),
     .core_rst_early  (core_rst_early),
     .core_rst        (core_rst),
     .scan_en         (1'b0),
@@ -121,7 +125,7 @@ module release_load (
   // the unit sees it.
   always_ff @(posedge clk) begin
     power_up <= 1'b0;
-    if (!core_rst_early) begin
+    if (!core_rst_pre) begin
       reset_age <= 3'd0;
     end else if (reset_age != 3'd4) begin
       reset_age <= reset_age + 3'd1;
@@ -139,11 +143,11 @@ module release_load (
 
   always_comb begin
     if (power_up) begin
-      assume (core_rst_early);
+      assume (core_rst_pre);
 `include "power_up.svh"
     end
     if (reset_age != 3'd0 && reset_age != 3'd4) begin
-      assume (core_rst_early);
+      assume (core_rst_pre);
     end
   end
 

@@ -62,14 +62,18 @@ covering test or run is in the repository yet.
      - passes on the RTL (runs, R3)
    * - R6
      - A reset of one domain during a crossing handshake started a job the host never asked for, or hung a toggle
-       handshake. AHB answered OKAY to core writes during a core reset, and ``ahb_hreadyout`` would have been low
-       during ``hresetn``.
+       handshake. AHB answered OKAY to core writes during a core reset, also with ``rst_n`` alone in the ``hclk``
+       cycles before the core's reset state reached ``hclk``, and ``ahb_hreadyout`` would have been low during
+       ``hresetn``.
      - serious
-     - Each reset is synchronized into the other domain and clears both halves of every handshake. Core writes get
-       ERROR during a core reset or while a request is pending, and ``ahb_hreadyout`` is high in reset.
+     - Each reset is synchronized into the other domain and clears both halves of every handshake. ``rst_n`` also
+       reaches ``hclk`` through a reset synchronizer that asserts at once, so core writes get ERROR from the first
+       ``hclk`` edge after ``rst_n`` falls, while ``CORE_RESET`` reads 1, and while a request is pending.
+       ``ahb_hreadyout`` is high in reset.
      - test=reset_cross, each reset alone and both together at the minimum length, in every cycle of a crossing,
-       from a random start state; test=reset_core; test=reset_ahb
-     - passes on the RTL (runs, R3)
+       from a random start state; test=reset_core, also with START and the other core writes swept around a fall of
+       ``rst_n`` alone; test=reset_ahb
+     - passes on the RTL (runs, R3 and R46)
    * - R7
      - After a core reset in mid-burst, the load unit took a data beat as a header and never found the framing
        again. A cut waveform packet had no end.
@@ -87,12 +91,15 @@ covering test or run is in the repository yet.
      - passes: chain flush of all 36 chains and clock-gate check on the final netlists (runs, R10)
    * - R9
      - A stream port accepted a beat on the first edge of a reset, because its ready came from a register with a
-       synchronous reset.
+       synchronous reset. A load beat taken at the edge before the load logic's reset acted was cleared from the port
+       register before its write, although the controller saw it taken.
      - serious
-     - Reset assertion is synchronized, and ``ld_ready`` falls from its register one cycle before the load logic
-       enters reset (see C3).
-     - test=reset_core, a reset asserted with a beat valid on each stream, and no beat taken
-     - passes on the RTL (runs, R3)
+     - Reset assertion is synchronized, and ``ld_ready`` is low at the edge at which the core enters reset, one edge
+       before the load logic's reset acts, so every beat taken before that edge is written (see C3).
+     - test=reset_core, a reset asserted with a beat valid on each stream, and no beat taken; test=reset_core and
+       test=reset_ahb, a load beat handshaken at the last edge before the core enters reset, for each reset and with
+       the core clock gate closed
+     - passes on the RTL (runs, R3 and R46)
    * - R10
      - The band stack was 383 um tall against about 80,300 um2 of content, which gave 55% utilization instead of 60%.
      - serious
@@ -165,10 +172,10 @@ covering test or run is in the repository yet.
    * - C3
      - ``ld_ready`` fell asynchronously into a controller that is not being reset.
      - serious
-     - Reset assertion is synchronized as well, and ``ld_ready`` falls from a register one cycle before the load
-       logic enters reset.
-     - test=reset_core; the sign-off crossing check
-     - passes on the RTL (runs, R3)
+     - Reset assertion is synchronized as well. ``ld_ready`` falls from a register and is low at the edge at which
+       the core enters reset and after it, and ``wf_valid`` is cleared at that edge.
+     - test=reset_core; test=reset_ahb; the sign-off crossing check
+     - passes on the RTL (runs, R3 and R46)
    * - C4
      - Reusing a home-bank vector within a level made the results depend on bank arbitration.
      - serious

@@ -59,13 +59,13 @@ synthesized and laid out with the tile's views.
      - ``build/wre_top/views/wre_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - ``views-tile``, ``views-top``
    * - SDC, functional mode
-     - ``constraints/wre_tile_func.sdc``
-     - ``constraints/wre_top_func.sdc``
-     - in the repository
+     - ``build/handoff/wre_tile/wre_tile_func.sdc``
+     - ``build/handoff/wre_top/wre_top_func.sdc``
+     - ``handoff``, from ``constraints/wre_tile_func.sdc`` and ``constraints/wre_top_func.sdc``
    * - SDC, shift mode
-     - ``constraints/wre_tile_shift.sdc``
-     - ``constraints/wre_top_shift.sdc``
-     - in the repository
+     - ``build/handoff/wre_tile/wre_tile_shift.sdc``
+     - ``build/handoff/wre_top/wre_top_shift.sdc``
+     - ``handoff``, from ``constraints/wre_tile_shift.sdc`` and ``constraints/wre_top_shift.sdc``
 
 Run ``make tile`` to take the tile from synthesis to its views, with its reports and checks. Then run
 ``make final-top`` and ``make views-top``. The top's views are written by the same step as the tile's, with the same
@@ -83,7 +83,15 @@ the internal clock latency of the level is in the arcs.
 
 ``make handoff`` collects every view of both levels in ``build/handoff/`` with a manifest that gives each file's
 level, corner, mode, source commit and SHA-256 checksum. The platform has one set of RC rules, so the one SPEF of each
-level serves the slow, typical and fast corners.
+level serves the slow, typical and fast corners. The mode constraints in the repository count their port budgets
+from the layout's clock arrivals, through the sign-off command's SDC helper and, in the top's shift mode,
+``constraints/shift_budgets.tcl``. The hand-off carries them written out against each level's final netlist and SPEF,
+with the slow and fast corners loaded together as in the layout flow. Every budget is then a plain command with its
+reference pin or its value, and nothing is sourced. Where a budget counts from a measured arrival (the top's scan
+ports of groups 0 to 3 and ``scan_en``), its minimum delay counts from the fast corner and its maximum delay from the
+slow one. ``make handoff`` fails unless each file loads alone at the slow, typical and fast corners, with the
+hand-off's netlist, SPEF and tile views and the platform's cell and SRAM libraries, and gives the worst setup and hold
+slack at SS and FF that the repository's constraints give.
 
 The tile's models were checked against flat timing of the top with the tile's netlist and SPEF, on the 50 worst pins
 of each class (runs, R14). Paths out of the tile read 0.5 to 1.7 ps pessimistic on the models, setup and hold into the
@@ -94,7 +102,7 @@ those ports from the tiles' registers: the arrival at the tiles' clock pins plus
 give, which is what flat timing reads from the tiles' registers (``constraints/shift_budgets.tcl``; runs, R23 to R27).
 
 The SDC in ``final/`` is the constraint set that the layout ended with, which times functional and shift paths
-together for repair. Time the engine by mode with the two mode files of the repository.
+together for repair. Time the engine by mode with the two mode files of the hand-off.
 
 Note these points when you assemble the chip:
 
@@ -354,29 +362,33 @@ specified in the Katoomba-WRE interface, section "Resets".
      - Keeps
    * - ``rst_n``
      - 24 ns
-     - three flip-flops into ``clk``, then the core's reset register and one reset register for each tile. The core's
-       reset state reaches ``hclk`` through three more.
+     - two flip-flops into ``clk``, then the core's two reset registers and one reset register for each tile. In
+       ``hclk``, a two-stage reset synchronizer that blocks core writes, and three flip-flops that carry the core's
+       reset state.
      - the scheduler, crossbar, load, readback and BIST units, every tile, the ``hclk`` halves of every handshake
        with the core and the status copies
      - the AHB-Lite registers and the bank contents
    * - ``hresetn``
      - 24 ns
-     - a two-stage reset synchronizer in ``hclk``, and three flip-flops into ``clk``
+     - a two-stage reset synchronizer in ``hclk``, and two flip-flops into ``clk``
      - the AHB-Lite unit and all its registers, and everything that ``rst_n`` clears
      - the bank contents
 
-The 24 ns cover the three-stage synchronizer of each clock domain and the other's (6 ns at ``hclk``), the reset
-pipeline to the tiles and the tiles' root clock gates. Keep ``clk`` and ``hclk`` running while a reset is low,
-because the core enters reset only through its synchronizers. The core enters reset on the fourth or fifth rising
-``clk`` edge after a reset falls, and leaves it on the fourth or fifth edge after the later of the two rises. The
-AHB-Lite unit accepts a transfer from the second rising ``hclk`` edge after ``hresetn`` rises. While it is in reset,
-``ahb_hreadyout`` is high and ``ahb_hresp`` is low.
+The 24 ns cover the synchronizers and reset registers into ``clk``, the three-stage synchronizer of the core's reset
+into ``hclk`` (6 ns), the reset pipeline to the tiles and the tiles' root clock gates. Keep ``clk`` and ``hclk``
+running while a reset is low, because the core enters reset only through its synchronizers. The core enters reset on
+the fourth or fifth rising ``clk`` edge after a reset falls, the edge at which ``wf_valid`` is cleared, and leaves it
+on the fourth or fifth edge after the later of the two rises. The AHB-Lite unit accepts a transfer from the second
+rising ``hclk`` edge after ``hresetn`` rises. While it is in reset, ``ahb_hreadyout`` is high and ``ahb_hresp`` is
+low. Writes that target the core get an ERROR response while ``CORE_RESET`` reads 1, and after a fall of ``rst_n``
+already from the first rising ``hclk`` edge.
 
-``ld_ready`` falls one cycle before the core enters reset and rises no earlier than one cycle after it leaves. No
-beat is taken while the load logic is in reset. After each reset of the engine, the trace-memory controller must send
-one NULL packet before any other packet, because the load unit drops beats up to the next ``ld_last``. A waveform
-packet cut by a reset ends without ``wf_last``, and the host DMA must drop it. The host sees the reset as
-``CORE_RESET`` in ``STATUS``.
+``ld_ready`` is low at the edge at which the core enters reset and after it, and every beat taken before that edge is
+written. ``ld_ready`` rises no earlier than one cycle after the core leaves reset. After each reset of the engine, the
+trace-memory controller must send one NULL packet before any other packet, because the load unit drops beats up to
+the next ``ld_last``. A waveform packet cut by a reset ends without ``wf_last``, and the host DMA must drop it. The
+host sees the reset as ``CORE_RESET`` in ``STATUS``. A START accepted just before a reset falls can be cut by it, and
+``JOB_BUSY`` then falls without ``JOB_DONE``.
 
 Power
 -----

@@ -424,8 +424,8 @@ A tile's ``clk_en`` is high from the job's start until the job's evaluation phas
 closed while the engine is idle, loads or reads back.
 
 ``EVAL_CYCLES`` counts the cycles from the first EVAL slot issued in the job to the last one, both included, on any
-tile. In a job whose level never waits, such as one level of 4,096 gates with fetches that never meet on a bank, it is
-``4096 / (8 x LANES)``, which is 128 at four lanes.
+tile. It reads 0 after a job that issues no EVAL. In a job whose level never waits, such as one level of 4,096 gates
+with fetches that never meet on a bank, it is ``4096 / (8 x LANES)``, which is 128 at four lanes.
 
 Fetch timing
 ~~~~~~~~~~~~
@@ -450,7 +450,8 @@ rejects such a program.
 - A home-bank vector that any tile fetches in a level is not written by an EVAL of the same level. Results of a level
   are readable by fetches of later levels only.
 - Two EVALs of one word do not write one window slot or one home bank; if they do, the higher lane wins and the job
-  sets ``ERR_CONFLICT``.
+  sets ``ERR_CONFLICT``. With ``LANES`` = 2, slots that issue in different cycles write in issue order, and
+  ``ERR_CONFLICT`` is not set.
 
 Load stream
 ~~~~~~~~~~~
@@ -465,7 +466,8 @@ A packet is a header beat followed by data beats. ``ld_last`` is high on the pac
      - Meaning
    * - 1:0
      - ``kind``
-     - 0 NULL, 1 program (instruction bank), 2 vectors (home banks), 3 reserved
+     - 0 NULL (``tile``, ``start`` and ``count`` are ignored), 1 program (instruction bank), 2 vectors (home banks),
+       3 reserved
    * - 4:2
      - ``tile``
      - target tile
@@ -489,7 +491,10 @@ holds one word of each of the tile's four home banks, bank ``k`` in bits ``64k+6
   ``LOAD_ERROR`` is set.
 - No ``ld_last`` on beat ``count`` sets ``LOAD_ERROR``; the beats that follow are dropped up to and including the next
   ``ld_last``.
-- A complete packet of kind 1 or 2 adds one to ``LOAD_COUNT``.
+- A NULL header without ``ld_last`` sets ``LOAD_ERROR``; the beats that follow are dropped up to and including the
+  next ``ld_last``.
+- A packet of kind 1 or 2 whose count and range are valid and whose beat ``count`` carries ``ld_last`` is complete
+  and adds one to ``LOAD_COUNT``.
 - ``LOAD_ERROR`` stays set until the next START or a reset of the core.
 
 After a reset of the core the load unit drops beats up to and including the next beat with ``ld_last``, because a
@@ -506,11 +511,11 @@ Waveform stream
 A readback descriptor names a tile, a first word and a count. Beat ``j`` of descriptor ``i`` carries word
 ``(start_i + j) mod 128`` of tile ``tile_i``'s four home banks, bank ``k`` in bits ``64k+63`` to ``64k``. The beats of
 all of a job's descriptors form one packet, and ``wf_last`` is high on its last beat. A job with no beat to send sends
-no packet. The engine reads the banks one beat a cycle while ``wf_ready`` stays high.
+no packet. Unless a reset cuts the packet, ``wf_valid`` stays high from its first beat until its last beat is taken.
 
-A reset of the core while a packet leaves clears ``wf_valid`` when the core enters reset, 4 to 5 ``clk`` cycles after
-``rst_n`` (or ``hresetn``) falls: the host sees the packet end without ``wf_last``. Beats taken before that are
-valid beats of the cut packet. The host learns of the reset from ``CORE_RESET`` in ``STATUS`` or from its own reset control, and must
+A reset of the core while a packet leaves clears ``wf_valid`` at the edge at which the core enters reset (see
+"Resets"), and the host sees the packet end without ``wf_last``. Beats taken before that edge are valid beats of the
+cut packet. The host learns of the reset from ``CORE_RESET`` in ``STATUS`` or from its own reset control, and must
 drop that packet. The next job's packet starts clean.
 
 Core clock gate
@@ -552,8 +557,9 @@ Register map
 ~~~~~~~~~~~~
 
 Registers are 32 bits wide, at word addresses. Transfers other than 32 bits (``ahb_hsize`` not 2) get an ERROR
-response. Addresses not listed read 0 and ignore writes. The slave inserts no wait states, except in an ERROR
-response, which takes two cycles as AHB-Lite requires. ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are ignored.
+response. Addresses not listed read 0 and ignore writes, and so do bits not listed. The slave inserts no wait states,
+except in an ERROR response, which takes two cycles as AHB-Lite requires. ``ahb_hburst``, ``ahb_hprot`` and
+``ahb_hmastlock`` are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -598,7 +604,7 @@ response, which takes two cycles as AHB-Lite requires. ``ahb_hburst``, ``ahb_hpr
    * - 0x034
      - ``EVAL_CYCLES``
      - RO
-     - bits 15:0: the last job's EVAL issue span
+     - bits 15:0: the last job's EVAL issue span (see "Evaluation")
    * - 0x038
      - ``JOB_COUNT``
      - RO
@@ -614,15 +620,17 @@ response, which takes two cycles as AHB-Lite requires. ``ahb_hburst``, ``ahb_hpr
      - bits 7:0: vector banks 24 to 31
 
 Writes to registers marked "core" and to ``CTRL`` target the core. Such a write gets an ERROR response and changes
-nothing while the core is in reset, while a request to the core is pending, or while a job or BIST runs. The
-response is decided in the address phase, before the write data is known, so this holds for a write of 0 to ``CTRL``
-too; at other times a write of 0 to ``CTRL`` is accepted and does nothing. A START or BIST_START still in its data
-phase counts as pending. An accepted START or BIST_START waits until the load unit has finished the beat it holds, and
-``ld_ready`` then stays low until the job or BIST ends.
+nothing in a reset of the core (see "Resets"), while a request to the core is pending, or while a job or BIST runs.
+The response is decided in the address phase, before the write data is known, so this holds for a write of 0 to
+``CTRL`` too; at other times a write of 0 to ``CTRL`` is accepted and does nothing. A START or BIST_START still in its
+data phase counts as pending. An accepted START or BIST_START waits until the load unit has finished the beat it
+holds, and ``ld_ready`` then stays low until the job or BIST ends.
 
 Status registers other than ``IRQ_STATUS`` and ``IRQ_ENABLE`` are copies of the core's state, refreshed over the
 clock crossing every few ``hclk`` cycles. When ``JOB_DONE`` or ``BIST_DONE`` rises, every status register already
-holds the values at the end of that job or BIST. JOB_BUSY rises with the accepted START and falls with JOB_DONE.
+holds the values at the end of that job or BIST. ``LOAD_COUNT`` can already count packets that complete after the job
+or BIST ends, and ``LOAD_ERROR`` can already be set by a beat taken after that end. JOB_BUSY rises with the accepted
+START and falls with JOB_DONE, or when a reset of the core cuts the job.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -760,23 +768,27 @@ Resets
      - 24 ns
 
 Either reset is taken into each clock domain through a synchronizer, so a reset of one domain alone clears both halves
-of every handshake between the domains. Assertion is synchronized too: the core enters reset on the fourth or fifth
-rising ``clk`` edge after a reset falls (one edge later while the core clock gate is closed, since the gate opens on
-the first edge that sees the core's reset), and leaves it on the fourth or fifth edge after the later of the two resets
-rises (the spread is the synchronizer's). ``ld_ready`` falls from a register one cycle before the core's logic enters
-reset and rises at the earliest one cycle after it leaves, so no beat is taken while the logic behind the port is in
-reset. The first cycle after a reset ends, for the load stream, is the first cycle in which ``ld_ready`` is high.
+of every handshake between the domains. Assertion is synchronized too. The core enters reset on the fourth or fifth
+rising ``clk`` edge after a reset falls (the spread is the synchronizer's), the edge at which ``wf_valid`` is cleared.
+``ld_ready`` is low at that edge and after it, and every beat taken before it is written. The rest of the core's logic
+clears on the next edge, or one edge later still while the core clock gate is closed, since the gate opens on the
+first edge that sees the core's reset. No port shows these edges.
+
+The core leaves reset on the fourth or fifth rising ``clk`` edge after the later of the two resets rises, and
+``ld_ready`` rises at the earliest one cycle after that. The first cycle after a reset ends, for the load stream, is
+the first cycle in which ``ld_ready`` is high.
 
 The AHB unit leaves reset on the second rising edge of ``hclk`` after ``hresetn`` rises; a transfer may start from
 then on. While the AHB unit is in reset, ``ahb_hreadyout`` is high and ``ahb_hresp`` is low. ``CORE_RESET`` is the
 core's own reset state synchronized into ``hclk``. It reads 1 from a few cycles after either reset falls until a few
-cycles after the core leaves reset, and while it reads 1, writes that target the core get an ERROR response. Because
-each reset lasts at least 24 ns, ``CORE_RESET`` is already 1 when the AHB unit leaves a reset of its own. A START
-accepted in the few cycles before a core reset reaches ``CORE_RESET`` is lost with the job; the host that resets the
-core knows this from its own reset control.
+cycles after the core leaves reset. Writes that target the core get an ERROR response and change nothing while
+``CORE_RESET`` reads 1. After a fall of ``rst_n`` this starts at the first rising ``hclk`` edge, before ``CORE_RESET``
+rises. Because each reset lasts at least 24 ns, ``CORE_RESET`` is already 1 when the AHB unit leaves a reset of its
+own.
 
-A job cut by a reset ends without ``JOB_DONE``. A reset clears no bank: programs and vectors survive it, except the
-words that a cut packet had not yet written.
+A job cut by a reset ends without ``JOB_DONE``, and this can happen to a job whose START was accepted just before the
+reset fell. A reset clears no bank: programs and vectors survive it, except the words that a cut packet had not yet
+written.
 
-24 ns covers the three-stage synchronizer of each domain and the other's (6 ns at ``hclk``), the reset pipeline to the
-tiles, and the tiles' root clock gates, with margin.
+24 ns covers the synchronizers and reset registers into ``clk``, the three-stage synchronizer of the core's reset into
+``hclk`` (6 ns), the reset pipeline to the tiles, and the tiles' root clock gates, with margin.

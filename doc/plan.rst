@@ -276,8 +276,8 @@ A small set of registers stays on ``core_clock``, because it must run while the 
 =================================================  ==========================================================
 Registers on the free core clock                   Reason
 =================================================  ==========================================================
-reset synchronizers of ``rst_n`` and ``hresetn``,  they bring the core into and out of reset and open the gate
-``core_rst`` and the eight tile reset registers    for it
+reset synchronizers into ``clk``, reset registers  they bring the core into and out of reset and open the gate
+                                                   for it
 request synchronizers of START and BIST_START      a request from ``hclk`` must be seen to wake the core
 status handshake (core half) and status snapshot   status reads are served without waking the core; the
                                                    snapshot has its own gate and loads once a handshake
@@ -388,14 +388,20 @@ Resets
 
 The interface specifies the resets in its section "Resets", with their minimum length of 24 ns. In outline:
 
-- ``rst_n`` and ``hresetn`` are each synchronized into ``clk`` by three flip-flops. Either one puts the core in reset,
-  through one more register that every core unit uses as its synchronous reset.
-- Reset assertion is synchronized as well. ``ld_ready`` falls from its register one cycle before the load logic enters
-  reset, so no beat is taken while the logic behind the port is in reset.
+- ``rst_n`` and ``hresetn`` are each synchronized into ``clk`` by two flip-flops. Their combination
+  (``core_rst_pre``) is registered as ``core_rst_early`` and again as ``core_rst``, which every core unit uses as its
+  synchronous reset.
+- Reset assertion is synchronized as well. ``ld_ready``'s register falls on ``core_rst_pre``, so ``ld_ready`` is low
+  at the edge at which ``core_rst`` rises, and a beat taken at the edge before reaches its bank at the edge at which
+  ``core_rst`` clears the load logic. The readback clears ``wf_valid`` on ``core_rst_early``, at that same edge, which
+  the interface calls the core's entry into reset.
 - Each tile's ``rst_n`` comes from its own register, placed next to the tile.
 - In ``hclk``, ``hresetn`` resets the AHB unit through a two-stage reset synchronizer, and the core's own reset,
-  synchronized into ``hclk``, clears the ``hclk`` halves of every handshake with the core. A reset through either
-  input therefore shows in ``CORE_RESET``.
+  synchronized into ``hclk`` by three flip-flops, clears the ``hclk`` halves of every handshake with the core. A reset
+  through either input therefore shows in ``CORE_RESET``.
+- ``rst_n`` also reaches ``hclk`` through a reset synchronizer of its own, which asserts at once. Core writes get
+  ERROR from the first ``hclk`` edge after ``rst_n`` falls, because the core's reset state arrives only after the core
+  is in reset.
 
 Every register uses a synchronous reset or none, except the reset synchronizers, because the scan flip-flops of ASAP7
 have no asynchronous reset.
@@ -646,7 +652,7 @@ Each tile has four chains and the top four, so there are 36. Tile ``t`` drives c
 ``g`` holds chains ``8g`` to ``8g+7``, and chains 32 to 35 are the top's and form group 4. Group ``g`` shifts on
 ``scan_clk_g<g>``, whose edge comes ``2g`` ns into the 10 ns tester period, so the five groups shift 2 ns apart. No
 chain leaves its shift group, and no chain ends on a synchronizer's first stage. Synchronizer first stages and reset
-synchronizers are not scanned, which leaves 11 of the top's 7,405 registers off the chains.
+synchronizers are not scanned, which leaves 13 of the top's registers off the chains.
 
 No shift edge may clock more than a quarter of the scan flip-flops. Each group shifts on its own edge, so a group's
 share is its flip-flops over the total. The counts below are the scan flip-flops and chains of the routed tile (run

@@ -58,9 +58,17 @@ set_io_pin_constraint -region right:$spine -pin_names [port_names {wf_*}]
 # Clocks, resets, test controls, AHB-Lite and the top's own chains above the channels, next to the spine's middle
 set_io_pin_constraint -region top:$channel_01 -pin_names [port_names {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite
     ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hready}]
-set_io_pin_constraint -region top:$channel_12 -pin_names [port_names {clk rst_n hclk hresetn test_mode scan_en
-    scan_clk_g4 ahb_hreadyout ahb_hresp ahb_hrdata* ahb_irq scan_in[32] scan_in[33] scan_in[34] scan_in[35]
-    scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
+
+# Put the clock ports at the west end of their channel, above the end of the row where their first cells stand.
+# Their wires run about 80 um down the channel, and with clk 8 um further east the wire's jog took the port's slew
+# at its root buffer to 60.0 ps at SS (run R47a).
+lassign [split $channel_12 -] channel_west channel_east
+set clock_end [expr {$channel_west + 2.0}]
+set_io_pin_constraint -region top:[format "%.3f-%.3f" $channel_west $clock_end] \
+    -pin_names [port_names {clk hclk scan_clk_g4}]
+set_io_pin_constraint -region top:[format "%.3f-%.3f" $clock_end $channel_east] -pin_names [port_names {rst_n
+    hresetn test_mode scan_en ahb_hreadyout ahb_hresp ahb_hrdata* ahb_irq scan_in[32] scan_in[33] scan_in[34]
+    scan_in[35] scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
 set_io_pin_constraint -region top:$channel_23 -pin_names [port_names {ahb_hwdata*}]
 
 # Chains of the tile pairs above the row ends: tiles 0, 1, 4 and 5 to the west, tiles 2, 3, 6 and 7 to the east

@@ -380,8 +380,11 @@ their coupling. Wider wires, the second width of each layer, had doubled the cap
 the slew at its root buffer to 86.4 ps at SS (run R18). Before the tree is built, every cell that a clock port drives is
 placed at the row place nearest its port, and after it so is the tree's root buffer. Placed by wire length alone, the
 AHB clock mux stood 11 um aside from the end of the ports' channel and read 63.9 ps at its input (run R19), and the root
-buffer behind ``scan_clk_g4``, 7 um aside, read 60.7 ps (run R21d). In the released top the worst clock-network slew
-at SS is 58.2 ps, at the AHB clock mux's input, and 57.5 ps in shift mode, with no pin over 60 ps (release run R28).
+buffer behind ``scan_clk_g4``, 7 um aside, read 60.7 ps (run R21d). Those cells stand at the end of the row under the
+channel's west side, so the ``clk``, ``hclk`` and ``scan_clk_g4`` pins are held to the first 2 um of the channel. With
+``clk`` 8 um further east, the jog at the foot of its wire took its root buffer's input to 60.0 ps at SS (run R47a).
+In the released top the worst clock-network slew at SS is 57.8 ps, at that input, and 52.0 ps in shift mode, with no
+pin over 60 ps (release run R47).
 
 Resets
 ~~~~~~

@@ -6,18 +6,18 @@ wre_tile,bench_shift_end_ns,2073
 wre_tile,bench_shift_start_ns,65
 wre_tile,bench_steady_end_ns,3215
 wre_tile,bench_steady_start_ns,1012
-wre_tile,cell_area_um2,3566.85
+wre_tile,cell_area_um2,3527.73
 wre_tile,core_area_um2,5711.28
 wre_tile,die_area_um2,6042.42
 wre_tile,excepted_endpoints,0
 wre_tile,exceptions,3
-wre_tile,hold_slack_ns,0.006044
+wre_tile,hold_slack_ns,0.005149
 wre_tile,period_ns,0.714
-wre_tile,power_mw,2.1002
-wre_tile,setup_slack_ns,0.007769
+wre_tile,power_mw,2.06649
+wre_tile,setup_slack_ns,0.015711
 wre_tile,synth_cells,19839
 wre_tile,timed_endpoints,14516
-wre_tile,wire_length_um,174062
+wre_tile,wire_length_um,173799
 wre_top,bench_idle_end_ns,2910
 wre_top,bench_idle_start_ns,910
 wre_top,bench_level_set_cycles,128
@@ -25,17 +25,17 @@ wre_top,bench_shift_end_ns,2073
 wre_top,bench_shift_start_ns,65
 wre_top,bench_steady_end_ns,3215
 wre_top,bench_steady_start_ns,1012
-wre_top,cell_area_um2,7766.82
+wre_top,cell_area_um2,7308.55
 wre_top,core_area_um2,146789
 wre_top,die_area_um2,148448
-wre_top,excepted_endpoints,15382
+wre_top,excepted_endpoints,15384
 wre_top,exceptions,17
-wre_top,hold_slack_ns,0.003234
+wre_top,hold_slack_ns,0.001847
 wre_top,max_delays_ns,0.714
 wre_top,multicycles,3
 wre_top,period_ns,0.714
-wre_top,power_mw,195.381
-wre_top,setup_slack_ns,0.015434
-wre_top,synth_cells,39640
-wre_top,timed_endpoints,56058
-wre_top,wire_length_um,1.7648e+06
+wre_top,power_mw,193.716
+wre_top,setup_slack_ns,0.046342
+wre_top,synth_cells,39645
+wre_top,timed_endpoints,56059
+wre_top,wire_length_um,1.69755e+06

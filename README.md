@@ -139,9 +139,10 @@ Open (each stands in `signoff/pending`, or is said here):
 - The reset entry is tested at 4 lanes only, and the bench does not check that the words of a cut packet which no
   beat reached keep their old values. `ld_ready`'s reset term comes from the second flip-flop of the reset
   synchronizers, where the core's reset registers follow a third.
-- The hand-off constraints resolve each port budget with the slow and fast corners loaded together, as the layout
-  flow does; sign-off loads one corner a session and may count from another reference register. A derate on a standard cell would be written with one corner's library
-  name and fail the hand-off's load check at the others; today only the SRAMs are derated.
+- The hand-off constraints resolve each port budget with the slow and fast corners loaded together, as the layout flow
+  does; sign-off loads one corner a session and may count from another reference register. A derate on a standard cell
+  would be written with one corner's library name and fail the hand-off's load check at the others; today only the
+  SRAMs are derated.
 - The chain test's capture with the root gate closed works but is left out of the regular run.
 - CI took 72 minutes for release 1.3's design against an aim of 30, and runs longer now with the proofs, the unit
   gate capture and the longer reset runs; it was not rehearsed on this release before landing.

@@ -144,8 +144,8 @@ Open (each stands in `signoff/pending`, or is said here):
   would be written with one corner's library name and fail the hand-off's load check at the others; today only the
   SRAMs are derated.
 - The chain test's capture with the root gate closed works but is left out of the regular run.
-- CI took 72 minutes for release 1.3's design against an aim of 30, and runs longer now with the proofs, the unit
-  gate capture and the longer reset runs; it was not rehearsed on this release before landing.
+- CI runs about an hour against an aim of 30 minutes: on a fresh clone of `2e24bf6` with an empty `HOME`, `.ci/run`
+  passed all 19 steps in 62 minutes (R48).
 - Weaknesses of the own checks: `make check-spares` recognizes spares, fill and taps by name and reads net connections,
   not wires; the four-state reset runs leave the spare flip-flops out by name after checking their masters and ties;
   `scripts/measure_netlist.py` fails on an empty pin connection such as `.QN()`, which the layout writer does not

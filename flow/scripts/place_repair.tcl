@@ -1,8 +1,10 @@
 # Timing repair after placement
 
 # Repair setup on placement estimates, with ideal clocks, and legalize again.
-# The ports' buffers and inverters are held through the repair, which in run R38 took ld_valid's input buffer away
-# and put a gate of the load unit straight on the port.
+# The ports' buffers and inverters are put back where global placement took them away, and held through the repair,
+# which in run R38 took ld_valid's input buffer away and put a gate of the load unit straight on the port.
+set ::env(PORT_CELLS) restore
+source $::env(FLOW_SCRIPTS)/top_port_cells.tcl
 estimate_parasitics -placement
 set ::env(PORT_CELLS) hold
 source $::env(FLOW_SCRIPTS)/top_port_cells.tcl

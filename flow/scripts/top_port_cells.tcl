@@ -30,9 +30,44 @@ proc port_cells_of_design {} {
     return [lsort -unique $cells]
 }
 
+# Put a buffer back on each signal input that meets logic directly. In run R51a timing-driven global placement
+# rebuffered wf_ready and took its port buffer away, and no later repair puts one back. An output port driven by
+# anything but a buffer or inverter stops the stage.
+proc port_cells_restore {} {
+    set block [ord::get_db_block]
+    set restored {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set name [$bterm getName]
+        if {[lsearch $::env(TOP_CLOCK_PORTS) $name] >= 0} continue
+        set iterms [$net getITerms]
+        if {[$bterm getIoType] eq "INPUT"} {
+            if {[llength $iterms] == 0} continue
+            if {[llength $iterms] == 1} {
+                set master [[[lindex $iterms 0] getInst] getMaster]
+                if {[regexp {^(BUF|INV|HB)} [$master getName]]} continue
+            }
+            insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(PORT_BUFFER_CELL) \
+                -buffer_name port_buffer -net_name port_buffer
+            lappend restored $name
+        } else {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            if {![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+                error "port cells: output $name is driven by [[$driver getInst] getName] with no buffer or inverter"
+            }
+        }
+    }
+    return $restored
+}
+
 # The held cells are kept by name for the release in the same session, since repair may put cells between a port
 # and its held cell; the flow sources hooks inside a procedure, so the list is global.
-if {$::env(PORT_CELLS) eq "hold"} {
+if {$::env(PORT_CELLS) eq "restore"} {
+    set restored [port_cells_restore]
+    puts "Port cells: buffer put back on [llength $restored] inputs that met logic directly: $restored"
+} elseif {$::env(PORT_CELLS) eq "hold"} {
     set ::port_cells_held [port_cells_of_design]
     if {[llength $::port_cells_held] == 0} {
         error "port cells: no buffer or inverter at any port"
@@ -47,5 +82,5 @@ if {$::env(PORT_CELLS) eq "hold"} {
     puts "Port cells: [llength $::port_cells_held] buffers and inverters at the ports released"
     unset ::port_cells_held
 } else {
-    error "port cells: PORT_CELLS is hold or release, not $::env(PORT_CELLS)"
+    error "port cells: PORT_CELLS is restore, hold or release, not $::env(PORT_CELLS)"
 }

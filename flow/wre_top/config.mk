@@ -88,6 +88,8 @@ export PLACE_DENSITY = 0.45
 # tree to be judged at placement.
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 PLACE_MORE_SCRIPTS = $(FLOW_SCRIPTS)/top_port_cells.tcl $(FLOW_SCRIPTS)/spare_cells.tcl
+# The buffer that the placement repair puts back on an input port that global placement left meeting logic
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 
 # Spare cells within 30 um of every standard cell, placed after the load unit's beat gate
 export SPARE_REACH = 30

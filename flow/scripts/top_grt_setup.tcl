@@ -6,8 +6,10 @@ source $::env(FLOW_SCRIPTS)/grt_setup.tcl
 # Each clock port's net runs about 80 um down the channel of the north tile row, which holds no rows, to its
 # first cell, driven by the port's driver alone. At the minimum rule the AHB clock mux's input read 60.3 ps of slew
 # at SS (run R16). The slew follows the net's capacitance: five times the width doubled it and gave 86.4 ps (run
-# R18), so these nets keep the minimum width at three times the spacing, which cuts their coupling.
-create_ndr -name clock_port -spacing {M4:M7 *3}
+# R18), so these nets keep the minimum width at three times the spacing, which cuts their coupling. On M6 and M7,
+# where the long run lies, they get five times the spacing: in run R51a hresetn's wire ran beside clk's at three
+# times, coupled 2.8 of its 11.9 fF and took the slew at the root buffer's input to 61.1 ps.
+create_ndr -name clock_port -spacing {M4:M5 *3 M6:M7 *5}
 foreach port $::env(TOP_CLOCK_PORTS) {
     assign_ndr -ndr clock_port -net $port
 }

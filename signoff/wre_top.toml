@@ -119,10 +119,10 @@ reason = "the scan inputs are read only in shift mode; in functional mode scan_e
 
 [[crossing]]
 scheme = "static"
-from = ["u_ahb.rb_count"]
+from = ["u_cdc.status_copy"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "one of the top's chains ends on an AHB-clock flip-flop (in this layout a bit of the AHB unit's readback count); the scan outputs are read only in shift mode, and in functional mode they carry no data"
+reason = "one of the top's chains ends on an AHB-clock flip-flop (in this layout a bit of the crossing's status copy); the scan outputs are read only in shift mode, and in functional mode they carry no data"
 
 # Activity for power and drop: the named run, inside the window that its FIGURE lines mark
 [power]

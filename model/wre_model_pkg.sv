@@ -27,6 +27,16 @@ package wre_model_pkg;
   localparam int CLOCK_HOLD_CYCLES = 9;
   localparam int CLOCK_CLOSE_CYCLES = 24;
 
+  // Reset edges at the ports
+  // After rst_n alone falls, the core enters reset at this rising clk edge or the next, and it leaves reset likewise
+  // after the later reset rises. hresetn takes fewer edges both ways.
+  localparam int RESET_EDGES_CORE = 13;
+  localparam int RESET_EDGES_AHB = 4;
+
+  // Core writes sampled up to this many hclk periods after rst_n falls are accepted, those sampled over one period
+  // later are refused, and a write in between can go either way.
+  localparam int CORE_WRITE_ACCEPT_PERIODS = 2;
+
   // Input words of a tile in the sustained workload: each of its 124 fetches reads one bank word of them once
   localparam int WORKLOAD_INPUT_WORDS = 31;
 

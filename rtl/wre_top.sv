@@ -55,6 +55,7 @@ module wre_top (
   logic core_rst;
   logic [7:0] tile_rst_n;
   logic ahb_rst;
+  logic rst_n_synced_h;
   logic core_input_reset_h;
   logic core_in_reset_h;
 
@@ -204,8 +205,12 @@ module wre_top (
   );
 
   // Synchronize both resets into the core clock
+  // rst_n passes two synchronizing stages and nine more, so that the core enters reset only after the last core write
+  // that hclk accepts has ended. The core enters reset at the 13th or 14th rising clk edge after rst_n falls, 8.48 ns
+  // or more at 1.4 GHz + 1%; that write ends by the fourth rising hclk edge after the fall, 8.08 ns or less at
+  // 500 MHz - 1%.
   wre_sync #(
-    .STAGES (2),
+    .STAGES (11),
     .WIDTH  (1)
   ) u_reset_core_sync (
     .clk      (core_clock),
@@ -247,13 +252,18 @@ module wre_top (
   );
 
   // Core reset input seen from the AHB clock
-  // rst_n is taken into hclk at once, because the core's own reset state reaches hclk only after the core is in
-  // reset. Core writes get ERROR from the first hclk edge after rst_n falls.
-  wre_reset_sync u_reset_core_input_sync (
-    .clk        (ahb_clock),
-    .reset_in_n (rst_n),
-    .reset_out  (core_input_reset_h)
+  // rst_n is taken into hclk through a synchronizer of its own, because the core's own reset state reaches hclk only
+  // after the core is in reset. Core writes get ERROR from the third or fourth hclk edge after rst_n falls.
+  wre_sync #(
+    .STAGES (2),
+    .WIDTH  (1)
+  ) u_reset_core_input_sync (
+    .clk      (ahb_clock),
+    .data_in  (rst_n),
+    .data_out (rst_n_synced_h)
   );
+
+  assign core_input_reset_h = !rst_n_synced_h;
 
   // Core reset register seen from the AHB clock
   // The core's own reset state is sent, not rst_n, so that a reset through hresetn shows in CORE_RESET as well.

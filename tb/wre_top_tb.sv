@@ -140,11 +140,20 @@ module wre_top_tb;
   bit irq_may = 1'b0;
   bit idle_watch = 1'b0;
   longint cycle = 0;
-  int reset_cycles = 0;
-  int release_cycles = 1000;
-  bit reset_seen = 1'b0;
   int last_eval_cycles = 0;
   int ready_delay = 0;
+
+  // Core clock cycles since each reset fell (-1 while it is high) and since it rose (-1 while it is low)
+  int core_low_cycles = -1;
+  int ahb_low_cycles = -1;
+  int core_high_cycles = 1000;
+  int ahb_high_cycles = 1000;
+
+  // Reset edges of rst_n that the checks assume
+  // The metastability test widens them, because it must hold whatever the depth of the core's synchronizer.
+  int entry_edges_core = RESET_EDGES_CORE;
+  int leave_edges_core = RESET_EDGES_CORE;
+  int ready_limit_core = RESET_EDGES_CORE + 8;
 
   // Clock generators, started once the period is known
   initial begin : core_clock
@@ -169,26 +178,20 @@ module wre_top_tb;
   // Stream, reset and load checks on the core clock
   always @(negedge clk) begin
     cycle++;
-    if (!rst_n || !hresetn) begin
-      if (!reset_seen) begin
-        reset_seen = 1'b1;
-        reset_cycles = 0;
-      end else begin
-        reset_cycles++;
-      end
-    end else if (reset_seen) begin
-      reset_seen = 1'b0;
-      release_cycles = 0;
-    end else if (release_cycles < 1000) begin
-      release_cycles++;
-    end
+    core_low_cycles = rst_n ? -1 : core_low_cycles + 1;
+    ahb_low_cycles = hresetn ? -1 : ahb_low_cycles + 1;
+    core_high_cycles = !rst_n ? -1 : core_high_cycles < 1000 ? core_high_cycles + 1 : 1000;
+    ahb_high_cycles = !hresetn ? -1 : ahb_high_cycles < 1000 ? ahb_high_cycles + 1 : 1000;
     if (checks_on) begin
-      if (reset_seen && reset_cycles >= 6) begin
+      if (core_low_cycles >= entry_edges_core + 2 || ahb_low_cycles >= RESET_EDGES_AHB + 2) begin
         if (ld_ready) fail("ld_ready high while the core is in reset");
         if (wf_valid) fail("wf_valid high while the core is in reset");
       end
-      if (!reset_seen && release_cycles < 3 && ld_ready) begin
-        fail($sformatf("ld_ready high %0d cycles after the reset rose", release_cycles));
+      if (ld_ready && core_high_cycles >= 0 && core_high_cycles < leave_edges_core - 1) begin
+        fail($sformatf("ld_ready high %0d cycles after rst_n rose", core_high_cycles));
+      end
+      if (ld_ready && ahb_high_cycles >= 0 && ahb_high_cycles < RESET_EDGES_AHB - 1) begin
+        fail($sformatf("ld_ready high %0d cycles after hresetn rose", ahb_high_cycles));
       end
       if (ld_ready && wf_valid) fail("ld_ready high while a job reads back");
       if (idle_watch) begin
@@ -463,11 +466,24 @@ module wre_top_tb;
     end
   endtask
 
+  // Edge at which a reset enters the core, with hresetn or rst_n alone
+  function automatic int entry_edge(bit ahb);
+    return ahb ? RESET_EDGES_AHB : RESET_EDGES_CORE;
+  endfunction
+
+  // Limit for ld_ready to rise after a reset, with rst_n or hresetn alone
+  function automatic int ready_limit(bit core);
+    return core ? ready_limit_core : RESET_EDGES_AHB + 8;
+  endfunction
+
   // Pulse either or both resets; the NULL packet waits on the stream through the reset
   task automatic reset_pulse(bit core, bit ahb, real length_ns, bit cut_job, bit abandon_load, bit check_ahb,
                              string what);
     real start;
+    real length;
+    int entry;
     start = $realtime;
+    entry = entry_edge(ahb);
     u_wave.cut_allowed = 1'b1;
     if (core) rst_n = 1'b0;
     if (ahb) hresetn = 1'b0;
@@ -476,28 +492,35 @@ module wre_top_tb;
       begin
         if (abandon_load) u_load.flush();
         // A closed core clock gate holds ld_ready low already, so wait for the reset to reach the core as well
-        repeat (6) @(negedge clk);
+        repeat (entry + 2) @(negedge clk);
         wait_ld_low(2, what);
         send_null();
       end
       begin
         if (check_ahb && !ahb) begin
           #(8.0);
-          ahb_expect(REG_STATUS, STATUS_CORE_RESET, STATUS_CORE_RESET, {what, ": CORE_RESET during the reset"});
           ahb_write(REG_JOB_CONFIG, 32'h0000_0103, 1'b1);
+
+          // Read CORE_RESET once the core's reset can have passed its three stages into hclk
+          while ($realtime - u_ahb.drive_ns + hclk_period_ns <
+                 start + (RESET_EDGES_CORE + 1) * clk_period_ns + 3.0 * hclk_period_ns) begin
+            u_ahb.cycle();
+          end
+          ahb_expect(REG_STATUS, STATUS_CORE_RESET, STATUS_CORE_RESET, {what, ": CORE_RESET during the reset"}, 1'b1);
         end
       end
     join
     if (start + length_ns > $realtime) #(start + length_ns - $realtime);
+    length = $realtime - start;
     if (core) rst_n = 1'b1;
     if (ahb) hresetn = 1'b1;
     model.core_reset();
     if (cut_job) model.job_cut();
     u_wave.expected.delete();
-    wait_ld_ready(12, what);
+    wait_ld_ready(ready_limit(core), what);
     u_wave.cut_allowed = 1'b0;
     if (!ahb) irq_may = 1'b0;
-    note($sformatf("%s: %0.1f ns reset, ld_ready %0d cycles after release", what, length_ns, ready_delay + 1));
+    note($sformatf("%s: %0.1f ns reset, ld_ready %0d cycles after release", what, length, ready_delay + 1));
   endtask
 
   // Reset both domains and set the engine up
@@ -517,7 +540,7 @@ module wre_top_tb;
     hresetn = 1'b1;
     model.core_reset();
     feed_on = 1'b1;
-    wait_ld_ready(12, "bring-up");
+    wait_ld_ready(ready_limit(1'b1), "bring-up");
     ahb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
     ahb_write(REG_IRQ_ENABLE, IRQ_JOB_DONE | IRQ_BIST_DONE);
     send_null();
@@ -1161,14 +1184,23 @@ module wre_top_tb;
 
   // Reset entry, part of runs 7 and 8
 
-  // Data beats offered at the first edge after the fall. With 124 the beat with ld_last meets the fourth edge, with
-  // 125 the third.
-  localparam int ENTRY_FIRST[5] = '{30, 47, 70, 124, 125};
+  // Data beat offered at the first edge after the fall. The last three cases put the beat with ld_last on the edge
+  // after the entry edge, on the entry edge and on the edge before it.
+  localparam int ENTRY_CASES = 6;
   localparam int ENTRY_PERCENT[8] = '{30, 55, 80, 45, 95, 20, 65, 50};
 
+  function automatic int entry_first(int index, int entry);
+    case (index)
+      0: return 30;
+      1: return 47;
+      2: return 70;
+      default: return 124 + index - entry;
+    endcase
+  endfunction
+
   // Drop the reset a fraction of a cycle after the current rising clk edge (edge 0), hold it 30 ns, and count the
-  // handshakes at edges 1 to 5. The packet on the stream is abandoned at edge 5, before reset_pulse queues the NULL
-  // packet.
+  // handshakes up to the edge after the entry edge. The packet on the stream is abandoned at that edge, before
+  // reset_pulse queues the NULL packet.
   task automatic reset_entry(bit core, bit ahb, real fraction, string what, output int beats, output int last_edge);
     int counted;
     int last;
@@ -1180,7 +1212,7 @@ module wre_top_tb;
         reset_pulse(core, ahb, 30.0, 1'b0, 1'b0, 1'b0, what);
       end
       begin
-        for (int edge_index = 1; edge_index <= 5; edge_index++) begin
+        for (int edge_index = 1; edge_index <= entry_edge(ahb) + 1; edge_index++) begin
           @(negedge clk);
           if (ld_valid && ld_ready) begin
             counted++;
@@ -1259,35 +1291,69 @@ module wre_top_tb;
   endtask
 
   // Cut vector packets by one reset at several beats, then around ld_valid rising on a closed core clock gate
+  // ld_valid rises from seven edges before the entry edge to the entry edge, so that the first cases are taken
+  // and the last meet the reset.
   task automatic entry_loads(bit core, bit ahb, string name, int tile_offset);
+    int entry;
+    entry = entry_edge(ahb);
     note($sformatf("%s between two clk edges of a vector packet at one beat a cycle; every beat taken must be written",
                    name));
-    for (int i = 0; i < 5; i++) begin
-      cut_packet(core, ahb, (i + tile_offset) % TILES, ENTRY_FIRST[i], ENTRY_PERCENT[(i + tile_offset) % 8] / 100.0,
-                 $sformatf("%s before data beat %0d", name, ENTRY_FIRST[i]));
+    for (int i = 0; i < ENTRY_CASES; i++) begin
+      cut_packet(core, ahb, (i + tile_offset) % TILES, entry_first(i, entry),
+                 ENTRY_PERCENT[(i + tile_offset) % 8] / 100.0,
+                 $sformatf("%s before data beat %0d", name, entry_first(i, entry)));
     end
-    note($sformatf("%s on a closed core clock gate, ld_valid rising after edges -3 to 4", name));
-    for (int rise = -3; rise <= 4; rise++) begin
-      cut_closed_gate(core, ahb, (rise + 3 + tile_offset) % TILES, rise,
-                      ENTRY_PERCENT[(rise + 3 + tile_offset) % 8] / 100.0,
+    note($sformatf("%s on a closed core clock gate, ld_valid rising after edges %0d to %0d", name, entry - 7, entry));
+    for (int rise = entry - 7; rise <= entry; rise++) begin
+      int index;
+      index = rise - entry + 7 + tile_offset;
+      cut_closed_gate(core, ahb, index % TILES, rise, ENTRY_PERCENT[index % 8] / 100.0,
                       $sformatf("%s, ld_valid rising after edge %0d on a closed gate", name, rise));
     end
   endtask
 
+  // Core writes across the fall of rst_n
+
+  // Band of a write's sampling edge: before the fall, within the accepted periods, in the period after them, later
+  function automatic int write_band(real offset);
+    if (offset <= 0.0) return 0;
+    if (offset <= CORE_WRITE_ACCEPT_PERIODS * hclk_period_ns) return 1;
+    if (offset <= (CORE_WRITE_ACCEPT_PERIODS + 1) * hclk_period_ns) return 2;
+    return 3;
+  endfunction
+
+  function automatic string sampled_at(string what, real offset, string reset);
+    if (offset > 0.0) return $sformatf("%s sampled %0.3f ns after %s fell", what, offset, reset);
+    return $sformatf("%s sampled %0.3f ns before %s fell", what, -offset, reset);
+  endfunction
+
+  function automatic string response_name(bit resp);
+    if (resp) return "ERROR";
+    return "OKAY";
+  endfunction
+
   // Write a core register or CTRL with the address phase sampled offset ns after rst_n falls (before it, if offset
-  // is negative), rst_n held 24 ns. A register write flips the bits of value.
-  task automatic write_at_reset(real offset, bit [11:0] addr, bit [31:0] value, string what);
+  // is negative), rst_n held 24 ns. A register write flips the bits of value. Bands below either_band must be
+  // accepted, band 3 must be refused, and in every band the effect must match the response.
+  task automatic write_at_reset(real offset, bit [11:0] addr, bit [31:0] value, int either_band, string what,
+                                output bit accepted);
     bit [31:0] mask;
     bit [31:0] old_value;
     bit [31:0] data;
     bit [31:0] rdata;
+    bit [31:0] started;
+    bit [31:0] seen;
     bit resp;
-    bit refuse;
+    bit done;
+    bit unchanged;
+    int band;
     real fall;
     string when;
-    refuse = offset > 0.0;
-    when = $sformatf("%s sampled %0.2f ns %s rst_n fell", what, refuse ? offset : -offset, refuse ? "after" : "before");
+    string effect;
+    band = write_band(offset);
+    when = sampled_at(what, offset, "rst_n");
     mask = (addr == REG_JOB_CONFIG) ? JOB_CONFIG_MASK : RB_DESC_MASK;
+    started = (value == CTRL_START) ? STATUS_JOB_BUSY : STATUS_BIST_BUSY;
     old_value = 32'h0;
     data = value;
     if (addr != REG_CTRL) begin
@@ -1296,9 +1362,10 @@ module wre_top_tb;
     end
     u_wave.cut_allowed = 1'b1;
 
-    // Time the fall from the address phase, which is sampled at the sixth rising hclk edge from here
+    // Time the fall from the address phase, which is sampled at the tenth rising hclk edge from here
     u_ahb.cycle();
-    fall = $realtime - u_ahb.drive_ns + 6.0 * hclk_period_ns - offset;
+    fall = $realtime - u_ahb.drive_ns + 10.0 * hclk_period_ns - offset;
+    if (fall <= $realtime) fatal($sformatf("%s: offset %0.3f ns too late to place the fall", what, offset));
     fork
       begin
         #(fall - $realtime);
@@ -1307,22 +1374,47 @@ module wre_top_tb;
         rst_n = 1'b1;
       end
       begin
-        repeat (5) u_ahb.cycle();
+        repeat (9) u_ahb.cycle();
         ahb_access(1'b1, addr, 3'd2, data, rdata, resp, 1'b1);
-        if (resp != refuse) begin
-          fail($sformatf("%s: %s, expected %s", when, resp ? "ERROR" : "OKAY", refuse ? "ERROR" : "OKAY"));
-        end
+
+        // Read the effect in the next transfer, before the core's reset can clear a start request
         if (addr != REG_CTRL) begin
-          ahb_expect(addr, refuse ? old_value : data, mask, when, 1'b1);
-        end else if (refuse) begin
-          ahb_expect(REG_STATUS, 32'h0, STATUS_JOB_BUSY | STATUS_BIST_BUSY | STATUS_REQUEST_PENDING,
-                     {when, ": STATUS after the refused write"}, 1'b1);
+          ahb_read(addr, seen, 1'b1);
+          done = (seen & mask) == (data & mask);
+          unchanged = (seen & mask) == (old_value & mask);
+        end else begin
+          ahb_read(REG_STATUS, seen, 1'b1);
+          done = (seen & started) != 0;
+          unchanged = (seen & (STATUS_JOB_BUSY | STATUS_BIST_BUSY | STATUS_REQUEST_PENDING)) == 0;
         end
       end
     join
+    accepted = !resp;
+    if (addr == REG_CTRL) begin
+      if (done) effect = "started";
+      else if (unchanged) effect = "nothing started";
+      else effect = "neither started nor idle";
+      note($sformatf("%s: %s, STATUS %08h, %s", when, response_name(resp), seen, effect));
+    end else begin
+      if (done) effect = "written";
+      else if (unchanged) effect = "unchanged";
+      else effect = "neither written nor unchanged";
+      note($sformatf("%s: %s, value %08h, %s", when, response_name(resp), seen & mask, effect));
+    end
+    if (band < either_band && resp) fail({when, ": ERROR, expected OKAY"});
+    if (band == 3 && !resp) fail({when, ": OKAY, expected ERROR"});
+    if (!resp && !done) begin
+      fail($sformatf("%s: OKAY, but %s", when, addr == REG_CTRL ? $sformatf("STATUS %08h shows no start", seen) :
+                     $sformatf("the value reads %08h, not %08h", seen & mask, data & mask)));
+    end
+    if (resp && !unchanged) begin
+      fail($sformatf("%s: ERROR, but %s", when, addr == REG_CTRL ? $sformatf("STATUS %08h shows a start", seen) :
+                     $sformatf("the value reads %08h, not %08h", seen & mask, old_value & mask)));
+    end
     model.core_reset();
+    if (accepted && addr == REG_CTRL && value == CTRL_BIST_START) model.bist_run();
     send_null();
-    wait_ld_ready(12, when);
+    wait_ld_ready(ready_limit(1'b1), when);
 
     // Check that nothing starts after the reset
     fork
@@ -1339,30 +1431,31 @@ module wre_top_tb;
     ahb_expect(REG_STATUS, 32'h0, STATUS_JOB_BUSY | STATUS_BIST_BUSY | STATUS_REQUEST_PENDING,
                {when, ": STATUS 30 cycles after the reset"});
     ahb_expect(REG_JOB_COUNT, 32'h0, 32'hFFFF, {when, ": JOB_COUNT after the reset"});
-    if (addr != REG_CTRL) ahb_expect(addr, refuse ? old_value : data, mask, {when, ": value after the reset"});
+    if (addr != REG_CTRL) ahb_expect(addr, accepted ? data : old_value, mask, {when, ": value after the reset"});
     u_wave.cut_allowed = 1'b0;
   endtask
 
   // START, then the other core writes, swept across the fall of rst_n
   task automatic entry_writes();
+    bit accepted;
     irq_may = 1'b0;
     u_wave.ready_percent = 0;
-    note("reset_core: START sampled from 7.75 ns before rst_n falls to 10.75 ns after, in steps of 0.5 ns");
-    for (int step = 0; step < 38; step++) begin
+    note("reset_core: START sampled from 7.75 ns before rst_n falls to 16.75 ns after, in steps of 0.5 ns");
+    for (int step = 0; step < 50; step++) begin
       ahb_write(REG_JOB_CONFIG, 32'h1);
       ahb_write(REG_RB_DESC0, descriptor_register(descriptor(0, 0, BANK_WORDS)));
-      write_at_reset(0.5 * step - 7.75, REG_CTRL, CTRL_START, "START");
+      write_at_reset(0.5 * step - 7.75, REG_CTRL, CTRL_START, 2, "START", accepted);
     end
     note({"reset_core: JOB_CONFIG, RB_DESC0 to RB_DESC3 and BIST_START sampled from 1.75 ns before rst_n falls to ",
-          "10.75 ns after"});
-    for (int step = 0; step < 26; step++) begin
+          "16.75 ns after"});
+    for (int step = 0; step < 38; step++) begin
       real offset;
       offset = 0.5 * step - 1.75;
       case (step % 6)
-        0: write_at_reset(offset, REG_JOB_CONFIG, 32'h0000_0103, "JOB_CONFIG");
-        5: write_at_reset(offset, REG_CTRL, CTRL_BIST_START, "BIST_START");
+        0: write_at_reset(offset, REG_JOB_CONFIG, 32'h0000_0103, 2, "JOB_CONFIG", accepted);
+        5: write_at_reset(offset, REG_CTRL, CTRL_BIST_START, 2, "BIST_START", accepted);
         default: write_at_reset(offset, REG_RB_DESC0 + 4 * (step % 6 - 1), (32'(rng.bits64()) & RB_DESC_MASK) | 32'h1,
-                                $sformatf("RB_DESC%0d", step % 6 - 1));
+                                2, $sformatf("RB_DESC%0d", step % 6 - 1), accepted);
       endcase
     end
     u_wave.ready_percent = 100;
@@ -1451,7 +1544,7 @@ module wre_top_tb;
     u_wave.ready_percent = 100;
     run_job(1'b0, DESCRIPTORS, desc, -1, "readback after the reset during readback");
 
-    // Core writes from the first hclk edge of the reset, and reset entry in a load packet
+    // Core writes around the fall of rst_n, and reset entry in a load packet
     entry_writes();
     entry_loads(1'b1, 1'b0, "rst_n", 0);
     read_all("after the core resets");
@@ -1501,7 +1594,7 @@ module wre_top_tb;
 
     // Watch for ld_ready while the AHB side is accessed; the core clock gate may close again before those end
     fork
-      wait_ld_ready(12, "AHB reset during evaluation");
+      wait_ld_ready(ready_limit(1'b0), "AHB reset during evaluation");
     join_none
     u_ahb.cycle();
     u_ahb.cycle();
@@ -1600,7 +1693,7 @@ module wre_top_tb;
     hresetn = 1'b1;
     model.core_reset();
     feed_on = 1'b1;
-    wait_ld_ready(12, "first reset");
+    wait_ld_ready(ready_limit(1'b1), "first reset");
     u_wave.cut_allowed = 1'b0;
     u_ahb.cycle();
     u_ahb.cycle();
@@ -1629,14 +1722,14 @@ module wre_top_tb;
         u_wave.cut_allowed = 1'b1;
         if (core) rst_n = 1'b0;
         if (ahb) hresetn = 1'b0;
-        repeat (6) @(negedge clk);
+        repeat (entry_edge(ahb) + 2) @(negedge clk);
         wait_ld_low(2, "reset in a START handshake");
         send_null();
         #(start + 24.0 - $realtime);
         rst_n = 1'b1;
         hresetn = 1'b1;
         model.core_reset();
-        wait_ld_ready(12, "reset in a START handshake");
+        wait_ld_ready(ready_limit(core), "reset in a START handshake");
         u_ahb.cycle();
         u_ahb.cycle();
         ahb_poll(REG_STATUS, 32'h0, STATUS_CORE_RESET, 10, "CORE_RESET after a reset in a handshake");
@@ -1665,6 +1758,218 @@ module wre_top_tb;
     load_settle();
     for (int i = 0; i < DESCRIPTORS; i++) desc[i] = descriptor(2 * i, 0, BANK_WORDS);
     run_job(1'b1, DESCRIPTORS, desc, -1, "job after the reset steps");
+  endtask
+
+  // Metastability run: resets at random offsets from core writes
+  // The simulator's metastability run gives every flip-flop that takes a reset as data either value at the first
+  // edge after the fall, so this test judges no synchronizer depth and waits generously after each reset.
+
+  function automatic string kind_name(int kind);
+    case (kind)
+      0: return "START";
+      1: return "BIST_START";
+      2: return "JOB_CONFIG";
+      default: return $sformatf("RB_DESC%0d", kind - 3);
+    endcase
+  endfunction
+
+  function automatic bit [11:0] kind_address(int kind);
+    case (kind)
+      0, 1: return REG_CTRL;
+      2: return REG_JOB_CONFIG;
+      default: return REG_RB_DESC0 + 4 * (kind - 3);
+    endcase
+  endfunction
+
+  function automatic bit [31:0] kind_value(int kind);
+    case (kind)
+      0: return CTRL_START;
+      1: return CTRL_BIST_START;
+      2: return (32'(rng.bits64()) & JOB_CONFIG_MASK) | 32'h1;
+      default: return (32'(rng.bits64()) & RB_DESC_MASK) | 32'h1;
+    endcase
+  endfunction
+
+  // Offset of a fall from the sampling edge, to the picosecond
+  // Half the falls land within 60 ps of an hclk edge, the rest anywhere from 1.5 periods before the sampling edge
+  // to 4.5 periods after it. A fall never meets an hclk edge exactly, where the simulator would order the two.
+  function automatic real random_offset();
+    int period;
+    int ps;
+    period = int'(hclk_period_ns * 1000.0);
+    if (rng.chance(50)) begin
+      ps = rng.range(-3 * period / 2, 9 * period / 2);
+    end else begin
+      ps = period * rng.range(0, 4);
+      ps += rng.range(-60, 60);
+    end
+    if (ps % period == 0) ps++;
+    return ps / 1000.0;
+  endfunction
+
+  // Bus at rest while the AHB unit is in reset
+  bit bus_watch = 1'b0;
+
+  function automatic void check_bus_rest(string where);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+      fail($sformatf("AHB unit in reset, %s: hreadyout %b hresp %b, expected 1 and 0", where, ahb_hreadyout,
+                     ahb_hresp));
+    end
+  endfunction
+
+  always @(negedge hclk) begin
+    if (bus_watch) check_bus_rest("falling hclk");
+  end
+
+  always @(posedge hclk) begin
+    #(0.1);
+    if (bus_watch) check_bus_rest("after rising hclk");
+  end
+
+  // Write a core register or CTRL with the address phase sampled offset ns after hresetn falls, with rst_n as well
+  // if core is set, held 24 ns. The AHB unit and the master are reset, so the response is not judged, only the bus
+  // at rest through the reset and every register at its reset value afterwards.
+  task automatic bus_reset_write(bit core, real offset, bit [11:0] addr, bit [31:0] value, string what);
+    bit [31:0] rdata;
+    bit resp;
+    real fall;
+    string when;
+    string reset;
+    if (core) reset = "both resets";
+    else reset = "hresetn";
+    when = sampled_at(what, offset, reset);
+
+    // Registers away from their reset values
+    ahb_write(REG_IRQ_ENABLE, IRQ_JOB_DONE | IRQ_BIST_DONE);
+    ahb_write(REG_JOB_CONFIG, 32'h1);
+    ahb_write(REG_RB_DESC0, descriptor_register(descriptor(0, 0, BANK_WORDS)));
+    for (int i = 1; i < DESCRIPTORS; i++) begin
+      ahb_write(REG_RB_DESC0 + 4 * i, (32'(rng.bits64()) & RB_DESC_MASK) | 32'h1);
+    end
+    u_wave.cut_allowed = 1'b1;
+
+    // Time the fall from the address phase, as write_at_reset does
+    u_ahb.cycle();
+    fall = $realtime - u_ahb.drive_ns + 10.0 * hclk_period_ns - offset;
+    if (fall <= $realtime) fatal($sformatf("%s: offset %0.3f ns too late to place the fall", what, offset));
+    fork
+      begin
+        #(fall - $realtime);
+        if (core) rst_n = 1'b0;
+        hresetn = 1'b0;
+        irq_may = 1'b0;
+        bus_watch = 1'b1;
+        #(0.001);
+        check_bus_rest("at the fall");
+        #(24.0 - 0.001);
+        rst_n = 1'b1;
+        hresetn = 1'b1;
+
+        // The AHB unit leaves reset at the second rising hclk edge
+        repeat (2) @(posedge hclk);
+        bus_watch = 1'b0;
+      end
+      begin
+        repeat (9) u_ahb.cycle();
+        ahb_access(1'b1, addr, 3'd2, value, rdata, resp, 1'b1);
+      end
+    join
+    model.core_reset();
+    send_null();
+    wait_ld_ready(ready_limit(core), when);
+
+    // Check the reset values, and that nothing starts
+    fork
+      repeat (30) begin
+        @(negedge clk);
+        if (wf_valid) fail({when, ": wf_valid rose after the reset"});
+      end
+      begin
+        ahb_expect(REG_IRQ_ENABLE, 32'h0, IRQ_MASK, {when, ": IRQ_ENABLE after the reset"});
+        ahb_expect(REG_JOB_CONFIG, 32'h0, JOB_CONFIG_MASK, {when, ": JOB_CONFIG after the reset"});
+        for (int i = 0; i < DESCRIPTORS; i++) begin
+          ahb_expect(REG_RB_DESC0 + 4 * i, 32'h0, RB_DESC_MASK, $sformatf("%s: RB_DESC%0d after the reset", when, i));
+        end
+        ahb_poll(REG_STATUS, 32'h0, STATUS_MASK, 20, {when, ": STATUS after the reset"});
+        ahb_expect(REG_IRQ_STATUS, 32'h0, IRQ_MASK, {when, ": IRQ_STATUS after the reset"});
+      end
+    join
+    ahb_expect(REG_STATUS, 32'h0, STATUS_MASK, {when, ": STATUS 30 cycles after the reset"});
+    ahb_expect(REG_JOB_COUNT, 32'h0, 32'hFFFF, {when, ": JOB_COUNT after the reset"});
+    ahb_expect(REG_LOAD_COUNT, 32'h0, 32'hFFFF, {when, ": LOAD_COUNT after the reset"});
+    u_wave.cut_allowed = 1'b0;
+    note({when, ": bus at rest through the reset, registers at their reset values"});
+  endtask
+
+  task automatic test_reset_meta();
+    descriptor_t [DESCRIPTORS-1:0] desc;
+    int counts[7][4][2];
+    int core_falls;
+    int bus_falls;
+    string bands[4];
+    watchdog_ns = 60000.0;
+    core_falls = 350;
+    bus_falls = 42;
+    entry_edges_core = 20;
+    leave_edges_core = RESET_EDGES_AHB;
+    ready_limit_core = 60;
+    bring_up(30.0);
+    irq_may = 1'b0;
+    u_wave.ready_percent = 0;
+
+    // rst_n alone around each kind of core write in turn
+    note($sformatf("reset_meta: %0d falls of rst_n at random offsets from core writes, 24 ns each", core_falls));
+    for (int i = 0; i < core_falls; i++) begin
+      int kind;
+      real offset;
+      bit accepted;
+      kind = i % 7;
+      offset = random_offset();
+      if (kind == 0) begin
+        ahb_write(REG_JOB_CONFIG, 32'h1);
+        ahb_write(REG_RB_DESC0, descriptor_register(descriptor(0, 0, BANK_WORDS)));
+      end
+      write_at_reset(offset, kind_address(kind), kind_value(kind), 1, kind_name(kind), accepted);
+      counts[kind][write_band(offset)][accepted]++;
+    end
+
+    // hresetn alone and both resets around core writes
+    note($sformatf("reset_meta: %0d falls of hresetn, alone and with rst_n, at random offsets from core writes",
+                   bus_falls));
+    for (int i = 0; i < bus_falls; i++) begin
+      int kind;
+      real offset;
+      bit [31:0] value;
+      kind = (i / 2) % 7;
+      offset = random_offset();
+      value = kind_value(kind);
+      bus_reset_write(i % 2, offset, kind_address(kind), value, kind_name(kind));
+    end
+
+    // A job after the resets
+    u_wave.ready_percent = 100;
+    ahb_write(REG_IRQ_ENABLE, IRQ_JOB_DONE | IRQ_BIST_DONE);
+    send_vectors(2, 0, BANK_WORDS);
+    load_settle();
+    desc = '0;
+    desc[0] = descriptor(2, 0, BANK_WORDS);
+    run_job(1'b0, 1, desc, -1, "reset_meta: readback after the resets");
+
+    // Outcomes by kind and band
+    bands = '{"before the fall", $sformatf("up to %0d hclk periods after", CORE_WRITE_ACCEPT_PERIODS),
+              $sformatf("%0d to %0d periods after", CORE_WRITE_ACCEPT_PERIODS, CORE_WRITE_ACCEPT_PERIODS + 1),
+              $sformatf("over %0d periods after", CORE_WRITE_ACCEPT_PERIODS + 1)};
+    for (int kind = 0; kind < 7; kind++) begin
+      string line;
+      line = $sformatf("reset_meta: %s", kind_name(kind));
+      for (int band = 0; band < 4; band++) begin
+        if (band > 0) line = {line, ","};
+        line = {line, $sformatf(" %s %0d OKAY %0d ERROR", bands[band], counts[kind][band][1], counts[kind][band][0])};
+      end
+      note(line);
+    end
+    note($sformatf("reset_meta: %0d falls of hresetn alone and %0d of both resets, bus at rest and registers reset",
+                   (bus_falls + 1) / 2, bus_falls / 2));
   endtask
 
   // Run 10: memory BIST
@@ -1926,6 +2231,7 @@ module wre_top_tb;
       "reset_core": test_reset_core();
       "reset_ahb": test_reset_ahb();
       "reset_cross": test_reset_cross();
+      "reset_meta": test_reset_meta();
       "bist": test_bist();
       "fill": test_fill();
       "gating": test_gating();

@@ -50,6 +50,8 @@ help:
 	@echo "  make sim-gate-hold         every bench run of the top against a copy with its unit clock gates held open"
 	@echo "  make gate-hold-checks      the gate hold checker, tb/wre_gate_hold_checks.sv, generated from the RTL"
 	@echo "  make check-gate-hold-checks  the committed gate hold checker against the one generated from the RTL"
+	@echo "  make sim-metastability     reset runs of the top with metastability injected at each reset fall, against"
+	@echo "                             a twin copy; the trace of both resets in build/metastability/trace.txt"
 	@echo "  make measure-tile          SLVT share, hold-buffer area, utilization and scan chains of the routed tile"
 	@echo "  make check-spares-tile     spare-cell clusters of the routed tile: mix, ties, unchanged since placement, reach"
 	@echo "  make check-spares-top      the same for the routed top"
@@ -67,6 +69,7 @@ help:
 	@echo "  make test-check-floorplan  the floorplan check must reject tests/cases/floorplan_bad.def"
 	@echo "  make test-gate-hold        the gate hold check must fail on a load enable without beat_valid"
 	@echo "  make test-gate-hold-checks the checker's staleness check must fail on an unlisted load register"
+	@echo "  make test-metastability    the injection must fail release 1.5's reset entry, which passes without it"
 	@echo "  make test-prove-release    the release proof must fail on a load unit gate without job_start"
 	@echo "  make test-prove-load-select the select proof must fail on a stale tile and on a write strobe without reset"
 	@echo "  make test-check-spares     the spare check must pass its good case and fail a removed spare,"
@@ -310,5 +313,6 @@ test-prove-load-select:
 include tools/equivalence.mk
 include tools/netlist_sim.mk
 include tools/gate_hold.mk
+include tools/metastability.mk
 include tools/flat_timing.mk
 include flow/handoff.mk

@@ -62,6 +62,7 @@ step check-tile make report-clock-tile
     step check-scripts make test-check-floorplan test-measure test-equiv-bad test-flat-timing check-gate-hold-checks \
         test-gate-hold-checks test-check-spares test-prove-release prove-load-select test-prove-load-select test-handoff
     step prove-release make prove-release
+    step metastability make sim-metastability test-metastability
     step equivalence-tile make equiv-tile
     step early-tile signoff run signoff/wre_tile.toml -j 2 --early build/wre_tile/placed.def --out "$out/so-early-tile"
 ) &
@@ -94,7 +95,7 @@ wait "$function_tile" "$function_top" "$tile_checks" "$layout_tile" "$top_checks
 # Tally; a step that left no result failed
 for name in function-tile function-top flow-tile spares-tile check-scripts prove-release measure-tile check-tile early-tile \
     equivalence-tile layout-tile flow-top check-top spares-top measure-top early-top layout-top netlist-simulations \
-    equivalence_top; do
+    equivalence_top metastability; do
     [ -f "$out/$name.result" ] || echo failed >"$out/$name.result"
 done
 passed=$(grep -l "^passed" "$out"/*.result | wc -l)

@@ -198,6 +198,42 @@ and collects the registers clocked by it. ``make check-gate-hold-checks`` fails 
 from the one that the RTL gives. The registers start at 0 in both copies, so a gate that misses a term only at power-up
 is found only by the reset tests, and the reference holds the same isolation cells as the design.
 
+Reset metastability
+-------------------
+
+Two-state simulation decides every flip-flop that samples a reset's fall the same way, so it cannot show two of them
+taking one fall at the same edge differently. ``make sim-metastability`` first traces each reset input,
+``rst_n`` and ``hresetn``, through the top's RTL as Yosys reads it flat (``scripts/reset_trace.py``, the tiles and
+SRAMs as boxes). From the port it follows every combinational cell forward. A flip-flop whose data input it reaches
+takes the fall as data. A flip-flop whose set or reset pin it reaches is set at once, and the trace goes on from its
+output, which is then asserted asynchronously. A clock gate's enable counts as sampled at its clock's rising edge,
+with the registers behind the gate. The trace fails when it reaches a clock pin, a latch, a box input or a name that
+it cannot give in the RTL's hierarchy. It writes ``build/metastability/trace.txt``: for each reset and clock domain,
+the registers reached, each as a synchronizer's first stage (its data input is the port) or as taking an
+asynchronously asserted signal through logic, and a verdict line.
+
+The script then writes an injector that is bound into the testbench and holds a second copy of the top on the same
+inputs. At the first edge of each clock after each fall of a reset, if that edge lies within half a period of the
+fall, each flip-flop that the trace lists takes, at random and on its own, its value from before the fall or after
+it. A first stage takes the port's old level. A flip-flop behind logic takes the value that the second copy, whose
+asynchronously asserted signals are held at their old values until just after the edge, computed there. The second
+copy is then made equal to the first again, and every output of the two must agree outside those windows, so that a
+register missing from the list shows. The runs are ``+test=reset_meta`` with seeds 1 to 4 and ``reset_core``,
+``reset_ahb`` and ``reset_cross``. Each must end with the bench's pass line and ``metastability: PASS``, which the
+injector prints only when no output diverged and it changed a register at a fall of each reset of the run in each
+domain with registers (``reset_core`` injects at ``rst_n`` alone, ``reset_ahb`` at ``hresetn`` alone, the others at
+both).
+
+``make test-metastability`` restores release 1.5's reset entry with
+``tests/cases/metastability_reset_unsynchronized.sed``: ``rst_n`` sets the ``hclk`` input synchronizer at once, so
+that the AHB unit's response and write registers take it through logic. That RTL must pass ``reset_meta`` without the
+injector and fail it with the injector, on a core write whose effect contradicts its response.
+
+The injection covers falls only, at one edge, with each flip-flop settling to its old or new value within the cycle.
+It leaves out the rise of a reset, metastability that lasts into a second stage, and test mode. A fall nearer the
+edge before it than the one after it is not injected; the runs place falls on both sides of edges, and a fall just
+after an edge gives the same choices at that edge as one just before it.
+
 Formal proofs on the RTL
 ------------------------
 
@@ -226,9 +262,11 @@ applies ``tests/formal/release_reset_entry.diff`` to it, renames its modules wit
 units against it side by side. The patch gives release 1.2 the core reset entry of the current RTL, so the reference
 is release 1.2 with that entry:
 
-- two-stage reset synchronizers into ``clk``, followed by the ``core_rst_early`` and ``core_rst`` registers
+- ``rst_n`` synchronized into ``clk`` by eleven flip-flops and ``hresetn`` by two, followed by the ``core_rst_early``
+  and ``core_rst`` registers
 - ``ld_ready``'s register low from ``core_rst_pre``, one edge ahead of ``core_rst_early``
-- ``rst_n`` taken into ``hclk`` by a reset synchronizer of its own, whose output blocks core writes in the AHB unit
+- ``rst_n`` taken into ``hclk`` by two flip-flops of their own, whose inverted output blocks core writes in the AHB
+  unit
 
 The script fails when the patch does not apply in full. In each harness the two releases get the same inputs and start
 from one state. Every output, and every register that both releases have, paired by name, must agree at every cycle
@@ -248,7 +286,7 @@ which are proved with the rest.
    * - ``xbar``
      - the crossbar with both halves, every input free
      - 33
-     - 86 s
+     - 94 s
    * - ``load``
      - the load unit behind the core's root gate, with the core reset registers as in the top
      - 19
@@ -257,13 +295,14 @@ which are proved with the rest.
      - the scheduler behind the root gate. Each tile's ``err`` is a register behind the tile's root gate (enabled by
        ``clk_en`` or the tile's reset) that takes any value, and ``tile_rst_n`` is registered as in the top
      - 155
-     - 120 s
+     - 127 s
    * - ``top``
      - ``wre_top`` with the tiles, the SRAMs, the AHB unit, the crossings, the readback unit, the scheduler, the
-       crossbar and both reset synchronizers into ``hclk`` as boxes. The load unit, store, BIST unit and stages, SRAM
-       wrappers, isolation cells, core reset registers and root gate are proved
-     - 138
-     - 255 s
+       crossbar and the AHB unit's reset synchronizer as boxes. The load unit, store, BIST unit and stages, SRAM
+       wrappers, isolation cells, reset synchronizers into ``clk``, the synchronizer of ``rst_n`` into ``hclk``, core
+       reset registers and root gate are proved
+     - 139
+     - 257 s
 
 A box of release 1.3 and its release 1.2 partner share their outputs, and their inputs must agree. An SRAM's address,
 write enable and data need agree only while the SRAM is enabled, read or written, as the project's SRAM models read
@@ -273,13 +312,13 @@ the specification's 24 ns (33 cycles). The top's harness runs the AHB clock as t
 
 The script prints, for each unit, the registers paired, the gates read and the verdict with its time, and ends with
 ``release equivalence: PASS, 4 of 4 units equal to release 1.2 register by register`` or a line that names the
-units that failed. A register is counted once whatever its width. All four took 264 s side by side.
+units that failed. A register is counted once whatever its width. All four took 269 s side by side (run R49).
 
 Load data isolation select
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make prove-load-select`` proves the top's RTL with the tiles, the SRAMs, the AHB unit, the crossings, the readback
-unit, the scheduler, the crossbar, the BIST unit and both reset synchronizers into ``hclk`` as boxes whose outputs take
+unit, the scheduler, the crossbar, the BIST unit and the AHB unit's reset synchronizer as boxes whose outputs take
 any value. A reference in the harness follows the packets from the port register of the load unit, independently of the
 unit's select: after a reset every beat up to ``ld_last`` is dropped, the beat after a last beat is a header, and a
 header of program or vector words opens a packet of its tile. Each data beat of an open packet may be written at the
@@ -459,6 +498,10 @@ Each script must fail on the bad inputs in ``tests/cases/`` with the line shown.
    * - ``gate_hold_beat_valid_missed.sed`` (``make test-gate-hold``)
      - the load unit's gate enable without ``beat_valid``
      - ``a register behind u_load.u_control_gate differs from the reference (gate closed at the edge)``
+   * - ``metastability_reset_unsynchronized.sed`` (``make test-metastability``)
+     - release 1.5's ``hclk`` input synchronizer of ``rst_n``, set at once by the fall, and two stages into ``clk``
+     - ``ERROR START sampled 0.027 ns after rst_n fell: ERROR, but STATUS 00000009 shows a start`` (one of the
+       disagreements; the same RTL passes without the injector)
    * - ``gate_hold_checks_extra_register.sed`` (``make test-gate-hold-checks``)
      - one more register behind the load unit's gate than the committed checker lists
      - ``FAIL, u_load.write_program is behind u_load.u_control_gate``

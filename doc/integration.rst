@@ -362,9 +362,9 @@ specified in the Katoomba-WRE interface, section "Resets".
      - Keeps
    * - ``rst_n``
      - 24 ns
-     - two flip-flops into ``clk``, then the core's two reset registers and one reset register for each tile. In
-       ``hclk``, a two-stage reset synchronizer that blocks core writes, and three flip-flops that carry the core's
-       reset state.
+     - eleven flip-flops into ``clk`` (two that synchronize and nine that hold the core's reset back until core
+       writes are refused), then the core's two reset registers and one reset register for each tile. In ``hclk``,
+       two flip-flops whose output refuses core writes, and three flip-flops that carry the core's reset state.
      - the scheduler, crossbar, load, readback and BIST units, every tile, the ``hclk`` halves of every handshake
        with the core and the status copies
      - the AHB-Lite registers and the bank contents
@@ -374,21 +374,25 @@ specified in the Katoomba-WRE interface, section "Resets".
      - the AHB-Lite unit and all its registers, and everything that ``rst_n`` clears
      - the bank contents
 
-The 24 ns cover the synchronizers and reset registers into ``clk``, the three-stage synchronizer of the core's reset
-into ``hclk`` (6 ns), the reset pipeline to the tiles and the tiles' root clock gates. Keep ``clk`` and ``hclk``
-running while a reset is low, because the core enters reset only through its synchronizers. The core enters reset on
-the fourth or fifth rising ``clk`` edge after a reset falls, the edge at which ``wf_valid`` is cleared, and leaves it
-on the fourth or fifth edge after the later of the two rises. The AHB-Lite unit accepts a transfer from the second
-rising ``hclk`` edge after ``hresetn`` rises. While it is in reset, ``ahb_hreadyout`` is high and ``ahb_hresp`` is
-low. Writes that target the core get an ERROR response while ``CORE_RESET`` reads 1, and after a fall of ``rst_n``
-already from the first rising ``hclk`` edge.
+The 24 ns cover the longest chain that a reset spans: after a fall of ``rst_n``, ``CORE_RESET`` must reach 1 (about
+18.2 ns, through the core's reset and its three-stage synchronizer into ``hclk``) before the refusal taken from
+``rst_n`` in ``hclk`` can end. They also cover the reset pipeline to the tiles and the tiles' root clock gates. Keep
+``clk`` and ``hclk`` running while a reset is low, because the core enters reset only through its synchronizers. The
+core enters reset on the fourth or fifth rising ``clk`` edge after ``hresetn`` falls, or the 13th or 14th after
+``rst_n`` falls, whichever comes first; ``wf_valid`` is cleared at that edge. It leaves reset on the fourth or fifth
+edge after ``hresetn`` rises, or the 13th or 14th after ``rst_n`` rises, whichever comes later. The AHB-Lite unit
+accepts a transfer from the second rising ``hclk`` edge after ``hresetn`` rises. While it is in reset,
+``ahb_hreadyout`` is high and ``ahb_hresp`` is low. Writes that target the core get an ERROR response while
+``CORE_RESET`` reads 1. After a fall of ``rst_n`` they get it from the fourth rising ``hclk`` edge, or the third as
+the synchronizer resolves the fall; a core write sampled earlier is accepted and done, and has ended before the core
+enters reset.
 
 ``ld_ready`` is low at the edge at which the core enters reset and after it, and every beat taken before that edge is
 written. ``ld_ready`` rises no earlier than one cycle after the core leaves reset. After each reset of the engine, the
 trace-memory controller must send one NULL packet before any other packet, because the load unit drops beats up to
 the next ``ld_last``. A waveform packet cut by a reset ends without ``wf_last``, and the host DMA must drop it. The
-host sees the reset as ``CORE_RESET`` in ``STATUS``. A START accepted just before a reset falls can be cut by it, and
-``JOB_BUSY`` then falls without ``JOB_DONE``.
+host sees the reset as ``CORE_RESET`` in ``STATUS``. A START accepted just before a reset falls, or in the first
+``hclk`` cycles after a fall of ``rst_n``, can be cut by it, and ``JOB_BUSY`` then falls without ``JOB_DONE``.
 
 Power
 -----

@@ -768,27 +768,38 @@ Resets
      - 24 ns
 
 Either reset is taken into each clock domain through a synchronizer, so a reset of one domain alone clears both halves
-of every handshake between the domains. Assertion is synchronized too. The core enters reset on the fourth or fifth
-rising ``clk`` edge after a reset falls (the spread is the synchronizer's), the edge at which ``wf_valid`` is cleared.
-``ld_ready`` is low at that edge and after it, and every beat taken before it is written. The rest of the core's logic
-clears on the next edge, or one edge later still while the core clock gate is closed, since the gate opens on the
-first edge that sees the core's reset. No port shows these edges.
+of every handshake between the domains. Assertion is synchronized too: the fall of ``rst_n`` reaches registers only
+through synchronizer first stages, and that of ``hresetn`` reaches the core's through them, while the AHB unit enters
+reset at once (see below). The core enters reset on the fourth or fifth rising ``clk`` edge after ``hresetn`` falls,
+and on the 13th or 14th after ``rst_n`` falls (the spread is the synchronizer's), whichever comes first. ``rst_n``
+takes longer so that the core's logic is reset only after the last core write that the AHB unit accepts after the fall
+has ended (see below). At that edge ``wf_valid`` is cleared. ``ld_ready`` is low at that edge and after it, and every
+beat taken before it is written. The rest of the core's logic clears on the next edge, or one edge later still while
+the core clock gate is closed, since the gate opens on the first edge that sees the core's reset. No port shows these
+edges.
 
-The core leaves reset on the fourth or fifth rising ``clk`` edge after the later of the two resets rises, and
-``ld_ready`` rises at the earliest one cycle after that. The first cycle after a reset ends, for the load stream, is
-the first cycle in which ``ld_ready`` is high.
+The core leaves reset on the fourth or fifth rising ``clk`` edge after ``hresetn`` rises, or on the 13th or 14th after
+``rst_n`` rises, whichever comes later, and ``ld_ready`` rises at the earliest one cycle after that. The first cycle
+after a reset ends, for the load stream, is the first cycle in which ``ld_ready`` is high.
 
 The AHB unit leaves reset on the second rising edge of ``hclk`` after ``hresetn`` rises; a transfer may start from
 then on. While the AHB unit is in reset, ``ahb_hreadyout`` is high and ``ahb_hresp`` is low. ``CORE_RESET`` is the
 core's own reset state synchronized into ``hclk``. It reads 1 from a few cycles after either reset falls until a few
 cycles after the core leaves reset. Writes that target the core get an ERROR response and change nothing while
-``CORE_RESET`` reads 1. After a fall of ``rst_n`` this starts at the first rising ``hclk`` edge, before ``CORE_RESET``
-rises. Because each reset lasts at least 24 ns, ``CORE_RESET`` is already 1 when the AHB unit leaves a reset of its
-own.
+``CORE_RESET`` reads 1. After a fall of ``rst_n`` this starts earlier, before ``CORE_RESET`` rises: numbering the
+rising ``hclk`` edges after the fall from 1, a core write whose address phase is sampled at edge 1 or 2 is accepted
+and done, one sampled at edge 4 or later gets ERROR and changes nothing, and one sampled at edge 3 gets either, as
+the synchronizer resolves the fall (ERROR where it resolves it at edge 1). The last write accepted ends by edge 4,
+8.08 ns after the fall at most, before the core enters reset (8.48 ns after the fall at the earliest). Every core
+write either gets OKAY and is done, or gets ERROR and changes nothing. Because each reset lasts at least 24 ns,
+``CORE_RESET`` is already 1 when the AHB unit leaves a reset of its own, and when the refusal that follows a fall of
+``rst_n`` would end.
 
 A job cut by a reset ends without ``JOB_DONE``, and this can happen to a job whose START was accepted just before the
-reset fell. A reset clears no bank: programs and vectors survive it, except the words that a cut packet had not yet
-written.
+reset fell, or at one of the first ``hclk`` edges after a fall of ``rst_n``. A reset clears no bank: programs and
+vectors survive it, except the words that a cut packet had not yet written.
 
-24 ns covers the synchronizers and reset registers into ``clk``, the three-stage synchronizer of the core's reset into
-``hclk`` (6 ns), the reset pipeline to the tiles, and the tiles' root clock gates, with margin.
+24 ns covers the longest chain that a reset must span: after a fall of ``rst_n``, up to 14 ``clk`` cycles to the
+core's reset and the three-stage synchronizer of that reset into ``hclk`` bring ``CORE_RESET`` to 1 within about
+18.2 ns, before the refusal taken from ``rst_n``'s own synchronizer in ``hclk`` can end (26 ns after the fall at the
+earliest). It also covers the reset pipeline to the tiles and the tiles' root clock gates.

@@ -391,9 +391,9 @@ Resets
 
 The interface specifies the resets in its section "Resets", with their minimum length of 24 ns. In outline:
 
-- ``rst_n`` and ``hresetn`` are each synchronized into ``clk`` by two flip-flops. Their combination
-  (``core_rst_pre``) is registered as ``core_rst_early`` and again as ``core_rst``, which every core unit uses as its
-  synchronous reset.
+- ``rst_n`` is synchronized into ``clk`` by eleven flip-flops, two that synchronize and nine that hold the core's
+  reset back until core writes are refused in ``hclk``; ``hresetn`` by two. Their combination (``core_rst_pre``) is
+  registered as ``core_rst_early`` and again as ``core_rst``, which every core unit uses as its synchronous reset.
 - Reset assertion is synchronized as well. ``ld_ready``'s register falls on ``core_rst_pre``, so ``ld_ready`` is low
   at the edge at which ``core_rst`` rises, and a beat taken at the edge before reaches its bank at the edge at which
   ``core_rst`` clears the load logic. The readback clears ``wf_valid`` on ``core_rst_early``, at that same edge, which
@@ -402,9 +402,16 @@ The interface specifies the resets in its section "Resets", with their minimum l
 - In ``hclk``, ``hresetn`` resets the AHB unit through a two-stage reset synchronizer, and the core's own reset,
   synchronized into ``hclk`` by three flip-flops, clears the ``hclk`` halves of every handshake with the core. A reset
   through either input therefore shows in ``CORE_RESET``.
-- ``rst_n`` also reaches ``hclk`` through a reset synchronizer of its own, which asserts at once. Core writes get
-  ERROR from the first ``hclk`` edge after ``rst_n`` falls, because the core's reset state arrives only after the core
-  is in reset.
+- ``rst_n`` also reaches ``hclk`` through two flip-flops of its own, because the core's reset state arrives there
+  only after the core is in reset. Core writes get ERROR from the third or fourth ``hclk`` edge after ``rst_n`` falls,
+  so the last one accepted ends by 8.08 ns after the fall (500 MHz - 1%), and the core enters reset at the 13th or
+  14th ``clk`` edge, 8.48 ns after the fall at the earliest (1.4 GHz + 1%).
+- A reset's fall reaches the registers of a running clock domain only through a synchronizer's first stage, with one
+  exception: ``hresetn``'s reset synchronizer in ``hclk`` asserts at once, because the AHB unit must answer with
+  ``ahb_hreadyout`` high and ``ahb_hresp`` low from the fall on. The AHB unit and the ``hclk`` halves of the crossing
+  take its output as their synchronous reset, and the crossing's status copy behind the clock gate that it opens, so
+  those registers may settle late at the first ``hclk`` edge after the fall, and are reset at the next. The bus
+  outputs are held by the synchronizer's output itself; ``ahb_irq`` comes from a register of the unit.
 
 Every register uses a synchronous reset or none, except the reset synchronizers, because the scan flip-flops of ASAP7
 have no asynchronous reset.

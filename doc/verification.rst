@@ -119,22 +119,25 @@ Runs
        ``ld_ready`` rises. After ``CORE_RESET`` reads 0 the next core write is accepted. Checks that the AHB registers
        keep their values, that the cut job leaves no interrupt, that a cut packet ends without ``wf_last``, and that
        the following jobs pass. Then a START is written with its address phase sampled from 7.75 ns before ``rst_n``
-       falls to 10.75 ns after, in steps of 0.5 ns, and ``JOB_CONFIG``, the descriptors and BIST_START from 1.75 ns
-       before to 10.75 ns after. Every write sampled after the fall must get ERROR and change nothing, with
-       ``JOB_BUSY``, ``BIST_BUSY`` and ``REQUEST_PENDING`` low, and no job or BIST may follow the reset. Last,
-       ``rst_n`` falls between two ``clk`` edges of a vector packet of 128 beats at one beat a cycle, just before data
-       beat 30, 47, 70, 124 or 125 (so that the beat with ``ld_last`` meets the fourth or the third edge after the
-       fall), and on a closed core clock gate with ``ld_valid`` rising after each edge from the third before the fall
-       to the fourth after it. It is held 30 ns, the rest of the packet is abandoned, and the tile is read back: every
-       beat taken must be in its bank word.
+       falls to 16.75 ns after, in steps of 0.5 ns, and ``JOB_CONFIG``, the descriptors and BIST_START from 1.75 ns
+       before to 16.75 ns after. A write sampled up to two ``hclk`` periods after the fall must get OKAY and be done
+       (the register reads the new value, or ``STATUS`` read in the next transfer shows the start), one sampled more
+       than three periods after it must get ERROR and change nothing, with ``JOB_BUSY``, ``BIST_BUSY`` and
+       ``REQUEST_PENDING`` low, and in between either, with response and effect agreeing. No job or BIST may follow
+       the reset. Last, ``rst_n`` falls between two ``clk`` edges of a vector packet of 128 beats at one beat a
+       cycle, just before data beat 30, 47, 70, 114, 115 or 116 (so that the beat with ``ld_last`` meets the 14th,
+       13th or 12th edge after the fall), and on a closed core clock gate with ``ld_valid`` rising after each edge
+       from the 6th to the 13th after the fall. It is held 30 ns, the rest of the packet is abandoned, and the tile
+       is read back: every beat taken must be in its bank word.
      - R6, R7, R9; Resets, Load stream, Waveform stream, Register map
    * - ``+test=reset_ahb``
      - ``hresetn`` alone for 24 ns in evaluation, in readback and while idle. ``ID`` is read in the address phase that
        follows the second rising ``hclk`` edge after the release, and ``JOB_CONFIG`` is written in the next one. The
        job must be gone, ``IRQ_ENABLE``, ``JOB_CONFIG`` and the descriptors must read 0, and the counters restart.
-       ``ahb_hreadyout`` must stay high and ``ahb_hresp`` low in reset. Then ``hresetn`` cuts vector packets at the
-       same beats, and on a closed core clock gate, as ``rst_n`` does in ``+test=reset_core``, and every beat taken
-       must be in its bank word. A normal job follows.
+       ``ahb_hreadyout`` must stay high and ``ahb_hresp`` low in reset. Then ``hresetn`` cuts vector packets just
+       before data beats 30, 47, 70, 123, 124 and 125 (the beat with ``ld_last`` meets the fifth, fourth or third edge
+       after the fall), and on a closed core clock gate with ``ld_valid`` rising after each edge from the third before
+       the fall to the fourth after it, and every beat taken must be in its bank word. A normal job follows.
      - R6, R9; Resets, Load stream
    * - ``+test=reset_cross``
      - Random AHB and load activity from the start state, then both resets at 24 ns. Then ``rst_n``, ``hresetn``
@@ -142,6 +145,18 @@ Runs
        low. After each reset ``STATUS`` and ``IRQ_STATUS`` must be idle, and for 30 cycles no job may start. A normal
        job follows.
      - R6; Resets
+   * - ``+test=reset_meta``
+     - Not one of the sign-off runs, which are twelve at most: the metastability run (see the target measurements,
+       section "Reset metastability") runs it with the injector. 350 falls of ``rst_n`` alone, 24 ns each, around
+       START, BIST_START, ``JOB_CONFIG`` and each descriptor in turn, with the address phase sampled at a random
+       offset from the fall at 1 ps resolution: half from 3 ns before to 9 ns after, half within 60 ps of an ``hclk``
+       edge. A write sampled before the fall must get OKAY and be done, one sampled more than three ``hclk`` periods
+       after it must get ERROR and change nothing, and in between either, with response and effect agreeing. Then 42
+       falls of ``hresetn``, alone or with ``rst_n``: ``ahb_hreadyout`` must be high and ``ahb_hresp`` low at every
+       ``hclk`` edge until the second after the release, and the AHB registers and counters must read their reset
+       values. Ends with a readback job and counts of the outcomes by kind and offset. Its limits do not depend on
+       the edges at which the core enters and leaves reset.
+     - R6; Resets, Register map
    * - ``+test=bist``
      - First a BIST with read data bit 37 of vector bank 26 held at 1 by the bank model, which must end with
        ``BIST_FAIL`` in ``STATUS``, ``BIST_FAIL_LOW`` = 0 and ``BIST_FAIL_HIGH`` = 0x4. Then BIST_START in the middle
@@ -195,8 +210,9 @@ Checks in every run
 - At each job's end, ``IRQ_STATUS``, ``STATUS``, ``EVAL_CYCLES``, ``JOB_COUNT`` and ``LOAD_COUNT`` are compared with
   the model, and ``ahb_irq`` must fall after ``JOB_DONE`` is cleared. ``ahb_irq`` may never be high while no job or
   BIST is pending.
-- ``ld_ready`` and ``wf_valid`` are never high together. From the sixth core cycle of a reset both are low.
-  ``ld_ready`` stays low for at least three cycles after the later reset rises and is high again within twelve.
+- ``ld_ready`` and ``wf_valid`` are never high together. Both are low from the 15th core cycle after ``rst_n`` falls
+  and from the sixth after ``hresetn`` falls. After a reset ``ld_ready`` stays low for at least 12 cycles from the
+  rise of ``rst_n`` and 3 from that of ``hresetn``, and is high again within 21 and 12.
 - Beats taken on the load stream go to the model as they are taken, so the model follows the load unit beat by beat.
 
 No check is made before the first reset has acted. Every variable of the bench starts with a value, so the bench
@@ -229,6 +245,11 @@ What is not checked
 - No port shows the edge at which the core enters reset while the load stream runs, so the bench only bounds the
   cycle in which ``ld_ready`` falls after a reset is asserted. It checks instead that every beat taken before that is
   written.
+- In two-state simulation every core write sampled between two and three ``hclk`` periods after a fall of ``rst_n``
+  is refused, so the accepted outcome in that band is reached only with the metastability injector. The check that
+  an accepted START or BIST_START was done reads ``STATUS`` in the next transfer, about 4 ns after the write, which
+  holds only while the core's reset reaches ``hclk`` later than that.
+- The model keeps ``BIST_FAIL`` through a reset of the core, which clears it; no run reads it after such a reset.
 - ``scan_out`` is not checked. The specification gives it no value once the chains are stitched, and the netlists
   that the bench also runs on have them. The shift run serves as the activity source for shift-mode power.
 - ``BIST_FAIL_LOW``, ``BIST_FAIL_HIGH`` and ``BIST_FAIL`` in ``STATUS`` are only checked to be 0, because no port can

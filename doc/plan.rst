@@ -375,16 +375,17 @@ channel that holds no rows, before it reaches a buffer. A large root buffer ther
 slew at SS against the 60 ps limit (run R13e). A small root on every clock also moved the tiles' shift clocks and
 doubled the hold misses at global route (run R13f), so only these two ports have one.
 
-The seven clock port nets are routed at the minimum width with three times the minimum spacing on M4 to M7, which cuts
-their coupling. Wider wires, the second width of each layer, had doubled the capacitance of the ``clk`` net and raised
+The seven clock port nets are routed at the minimum width with three times the minimum spacing on M4 and M5 and five
+times on M6 and M7, which cuts their coupling: at three times on M7, ``hresetn``'s wire beside ``clk``'s coupled 2.8 of
+its 11.9 fF and took the slew at the root buffer's input to 61.1 ps at SS (run R51a). Wider wires, the second width of each layer, had doubled the capacitance of the ``clk`` net and raised
 the slew at its root buffer to 86.4 ps at SS (run R18). Before the tree is built, every cell that a clock port drives is
 placed at the row place nearest its port, and after it so is the tree's root buffer. Placed by wire length alone, the
 AHB clock mux stood 11 um aside from the end of the ports' channel and read 63.9 ps at its input (run R19), and the root
 buffer behind ``scan_clk_g4``, 7 um aside, read 60.7 ps (run R21d). Those cells stand at the end of the row under the
 channel's west side, so the ``clk``, ``hclk`` and ``scan_clk_g4`` pins are held to the first 2 um of the channel. With
 ``clk`` 8 um further east, the jog at the foot of its wire took its root buffer's input to 60.0 ps at SS (run R47a).
-In the released top the worst clock-network slew at SS is 57.8 ps, at that input, and 52.0 ps in shift mode, with no
-pin over 60 ps (release run R47).
+In the released top the worst clock-network slew at SS is 56.2 ps, at that input, and 51.3 ps in shift mode, with no
+pin over 60 ps (release run R51).
 
 Resets
 ~~~~~~

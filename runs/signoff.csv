@@ -1,11 +1,11 @@
 name,figure,value
-wre_tile,bench_idle_end_ns,2910
-wre_tile,bench_idle_start_ns,910
+wre_tile,bench_idle_end_ns,2914
+wre_tile,bench_idle_start_ns,914
 wre_tile,bench_level_set_cycles,128
-wre_tile,bench_shift_end_ns,2073
-wre_tile,bench_shift_start_ns,65
-wre_tile,bench_steady_end_ns,3215
-wre_tile,bench_steady_start_ns,1012
+wre_tile,bench_shift_end_ns,2079
+wre_tile,bench_shift_start_ns,71
+wre_tile,bench_steady_end_ns,3209
+wre_tile,bench_steady_start_ns,1019
 wre_tile,cell_area_um2,3527.73
 wre_tile,core_area_um2,5711.28
 wre_tile,die_area_um2,6042.42
@@ -13,29 +13,29 @@ wre_tile,excepted_endpoints,0
 wre_tile,exceptions,3
 wre_tile,hold_slack_ns,0.005149
 wre_tile,period_ns,0.714
-wre_tile,power_mw,2.06649
+wre_tile,power_mw,2.07862
 wre_tile,setup_slack_ns,0.015711
 wre_tile,synth_cells,19839
 wre_tile,timed_endpoints,14516
 wre_tile,wire_length_um,173799
-wre_top,bench_idle_end_ns,2910
-wre_top,bench_idle_start_ns,910
+wre_top,bench_idle_end_ns,2914
+wre_top,bench_idle_start_ns,914
 wre_top,bench_level_set_cycles,128
-wre_top,bench_shift_end_ns,2073
-wre_top,bench_shift_start_ns,65
-wre_top,bench_steady_end_ns,3215
-wre_top,bench_steady_start_ns,1012
-wre_top,cell_area_um2,7308.55
+wre_top,bench_shift_end_ns,2079
+wre_top,bench_shift_start_ns,71
+wre_top,bench_steady_end_ns,3209
+wre_top,bench_steady_start_ns,1019
+wre_top,cell_area_um2,7429.12
 wre_top,core_area_um2,146789
 wre_top,die_area_um2,148448
-wre_top,excepted_endpoints,15384
+wre_top,excepted_endpoints,15398
 wre_top,exceptions,17
-wre_top,hold_slack_ns,0.001847
+wre_top,hold_slack_ns,0.002837
 wre_top,max_delays_ns,0.714
 wre_top,multicycles,3
 wre_top,period_ns,0.714
-wre_top,power_mw,193.716
-wre_top,setup_slack_ns,0.046342
-wre_top,synth_cells,39645
-wre_top,timed_endpoints,56059
-wre_top,wire_length_um,1.69755e+06
+wre_top,power_mw,194.599
+wre_top,setup_slack_ns,0.023512
+wre_top,synth_cells,39379
+wre_top,timed_endpoints,56105
+wre_top,wire_length_um,1.72444e+06

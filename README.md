@@ -121,9 +121,9 @@ Closed (figures in the tables above):
   `make test-metastability` keeps that RTL as the check's bad input. Review row R6 names it; the interface's
   "Resets", the integration notes and review rows R9 and C3 state the new entry edges.
 - Reset entry of the load port (release 1.5, edges moved in 1.6): `ld_ready` is low at the edge at which the core
-  enters reset, so every beat taken before it is written. Runs `reset_core` and `reset_ahb` cut vector packets at
-  beats that meet the last three edges before entry, with each reset and on a closed core clock gate, and read the
-  tile back (R46, R49).
+  enters reset, so every beat taken before it is written. Runs `reset_core` and `reset_ahb` cut vector packets with
+  the last beat meeting the edges around entry (the 12th to 14th after a fall of `rst_n`, the 3rd to 5th after one
+  of `hresetn`), also on a closed core clock gate, and read the tile back (R46, R49).
 - Hand-off constraints: `make handoff` writes each level's mode constraints against its final layout and fails
   unless each file loads alone at SS, TT and FF with the worst slacks of the repository's constraints (R51,
   `runs/handoff.txt`). `make test-handoff` shows the check failing on a file that sources one that is missing.

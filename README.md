@@ -22,11 +22,11 @@ checkout with an empty build folder and an empty `HOME`: both levels from synthe
 each level's whole sign-off with its shift and idle variants beside it, and the hand-off, in 2 hours 2 minutes.
 Every step passed. The commits after `a334760` change documents and records only.
 
-**The tile is signed off; the top is not.** The tile's whole sign-off ends in SIGNOFF PASS with 27 checks. The top's
+**The tile is signed off; the top is not.** The tile's whole sign-off ends in SIGNOFF PASS with 27 checks, and
+`signoff run --release` on the same build passes its release bars too, with 28 checks (R51b). The top's
 ends in SIGNOFF OPEN: 28 checks pass, among them setup, hold, IR drop, DRC, LVS, gate simulation and mutants, and its
 `sdc` check stays open on a `tool:` row, so `signoff run --release` was not run for it. Flat timing of the whole
-hierarchy stands in for that row and passes, for every scan port too. `signoff run --release` was not run again for
-the tile in this release.
+hierarchy stands in for that row and passes, for every scan port too.
 
 ## Spare cells
 

@@ -49,6 +49,8 @@ module wre_top (
 
   // Resets
   logic rst_n_synced;
+  logic rst_n_hold_synced;
+  logic core_rst_hold;
   logic hresetn_synced;
   logic core_rst_pre;
   logic core_rst_early;
@@ -227,14 +229,31 @@ module wre_top (
     .data_out (hresetn_synced)
   );
 
+  // Hold of the core's reset while rst_n is low
+  // rst_n also passes two synchronizing stages alone. While their output is low, a core reset once set stays set, so
+  // that the release of hresetn cannot end a reset before rst_n's fall has passed the eleven stages: two overlapping
+  // resets act as one. core_rst holds itself, because the two-stage copy of rst_n can fall one edge after that of
+  // hresetn rises, when core_rst_pre and core_rst_early may already have dropped. The hold ends at the second or
+  // third edge after rst_n rises, before the eleven stages release the core, so it moves no entry or leave edge.
+  wre_sync #(
+    .STAGES (2),
+    .WIDTH  (1)
+  ) u_reset_core_hold_sync (
+    .clk      (core_clock),
+    .data_in  (rst_n),
+    .data_out (rst_n_hold_synced)
+  );
+
+  assign core_rst_hold = !rst_n_hold_synced;
+
   // Core reset registers
   // core_rst_pre and core_rst_early lead core_rst by two edges and one, so that ld_ready is already low at the edge
   // at which the load logic would take a beat it can no longer write.
-  assign core_rst_pre = !(rst_n_synced & hresetn_synced);
+  assign core_rst_pre = !(rst_n_synced & hresetn_synced) | (core_rst_early & core_rst_hold);
 
   always_ff @(posedge core_clock) begin
     core_rst_early <= core_rst_pre;
-    core_rst <= core_rst_early;
+    core_rst <= core_rst_early | (core_rst & core_rst_hold);
   end
 
   // Tile resets, one register a tile

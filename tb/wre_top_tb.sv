@@ -155,6 +155,12 @@ module wre_top_tb;
   int leave_edges_core = RESET_EDGES_CORE;
   int ready_limit_core = RESET_EDGES_CORE + 8;
 
+  // The engine's reset as the checks see it
+  // It is set once either reset has had time to reach the core, and kept while hresetn is low or while rst_n has
+  // been low since before the previous falling clk edge, because two overlapping resets act as one. A fall of rst_n
+  // in the same half cycle as the rise of hresetn may resolve either way in the synchronizers, so it keeps nothing.
+  bit engine_in_reset = 1'b0;
+
   // Clock generators, started once the period is known
   initial begin : core_clock
     real value;
@@ -182,9 +188,15 @@ module wre_top_tb;
     ahb_low_cycles = hresetn ? -1 : ahb_low_cycles + 1;
     core_high_cycles = !rst_n ? -1 : core_high_cycles < 1000 ? core_high_cycles + 1 : 1000;
     ahb_high_cycles = !hresetn ? -1 : ahb_high_cycles < 1000 ? ahb_high_cycles + 1 : 1000;
+    if (core_low_cycles >= entry_edges_core + 2 || ahb_low_cycles >= RESET_EDGES_AHB + 2) begin
+      engine_in_reset = 1'b1;
+    end else if (ahb_low_cycles < 0 && core_low_cycles < 1) begin
+      engine_in_reset = 1'b0;
+    end
     if (checks_on) begin
-      if (core_low_cycles >= entry_edges_core + 2 || ahb_low_cycles >= RESET_EDGES_AHB + 2) begin
-        if (ld_ready) fail("ld_ready high while the core is in reset");
+      if (engine_in_reset) begin
+        if (ld_ready) fail($sformatf("ld_ready high while the core is in reset (rst_n low %0d cycles, hresetn %s)",
+                                     core_low_cycles, hresetn ? "high" : "low"));
         if (wf_valid) fail("wf_valid high while the core is in reset");
       end
       if (ld_ready && core_high_cycles >= 0 && core_high_cycles < leave_edges_core - 1) begin
@@ -1972,6 +1984,152 @@ module wre_top_tb;
                    (bus_falls + 1) / 2, bus_falls / 2));
   endtask
 
+  // Run outside sign-off: the two resets overlapping
+  // Each case gives the four reset edges in ns from the first fall. From 12 ns into the reset the stream holds a NULL
+  // packet and a vector packet of four data beats; the packet must be written once the engine is out of reset. The
+  // bench's reset checks keep the engine in reset while either reset is low once it has entered, so ld_ready must
+  // stay low until the leave edge of the later release. While the AHB unit is out of reset and rst_n low, STATUS is
+  // read back to back and CORE_RESET must read 1.
+
+  task automatic overlap_case(real core_fall, real core_rise, real ahb_fall, real ahb_rise, int index,
+                              string what);
+    int tile;
+    int start;
+    int reads;
+    int cleared;
+    real last_rise;
+    tile = index % TILES;
+    start = (4 * (index / TILES)) % BANK_WORDS;
+    reads = 0;
+    cleared = 0;
+    last_rise = core_rise > ahb_rise ? core_rise : ahb_rise;
+
+    // A random phase of the first fall against clk, never on an edge
+    @(posedge clk);
+    #(rng.range(1, 713) / 1000.0 * clk_period_ns / 0.714);
+    u_wave.cut_allowed = 1'b1;
+    fork
+      begin
+        #(core_fall);
+        rst_n = 1'b0;
+        #(core_rise - core_fall);
+        rst_n = 1'b1;
+      end
+      begin
+        #(ahb_fall);
+        hresetn = 1'b0;
+        irq_may = 1'b0;
+        #(ahb_rise - ahb_fall);
+        hresetn = 1'b1;
+      end
+      begin
+        // The model's reset at the later release, before ld_ready can rise
+        #(last_rise);
+        model.core_reset();
+        wait_ld_ready(ready_limit(1'b1), what);
+      end
+      begin
+        #(12.0);
+        send_null();
+        u_load.send(load_header(KIND_VECTORS, tile, start, 4), 1'b0);
+        for (int i = 0; i < 4; i++) u_load.send(rng.bits256(), i == 3);
+      end
+      begin
+        // STATUS from the AHB unit's first transfer, while rst_n is low
+        #(ahb_rise);
+        u_ahb.cycle();
+        u_ahb.cycle();
+        while (!rst_n) begin
+          bit [31:0] value;
+          ahb_read(REG_STATUS, value, 1'b1);
+          reads++;
+          if (!(value & STATUS_CORE_RESET)) cleared++;
+        end
+      end
+    join
+    if (cleared != 0) begin
+      fail($sformatf("%s: CORE_RESET read 0 in %0d of %0d reads of STATUS while rst_n was low", what, cleared, reads));
+    end
+    u_wave.cut_allowed = 1'b0;
+
+    // The NULL packet and then the vector packet, written
+    u_load.wait_idle();
+    repeat (6) @(posedge clk);
+    if (model.load_count != 1) fail({what, ": the bench's model did not take the packet"});
+    ahb_poll(REG_LOAD_COUNT, 32'h1, 32'hFFFF, 20, {what, ": LOAD_COUNT after the reset"});
+    ahb_poll(REG_STATUS, 32'h0, STATUS_CORE_RESET | STATUS_LOAD_ERROR, 10, {what, ": STATUS after the reset"});
+    note($sformatf("%s: ld_ready %0d cycles after the later release, %0d STATUS reads with rst_n low, packet %0d:%0d",
+                   what, ready_delay + 1, reads, tile, start));
+  endtask
+
+  task automatic test_reset_overlap();
+    real period;
+    int index;
+    watchdog_ns = 60000.0;
+    period = clk_period_ns;
+    index = 0;
+    bring_up(30.0);
+    irq_may = 1'b0;
+
+    // hresetn first, rst_n falling 0 to 10 clk periods before hresetn rises, in steps of an eighth of a period
+    note("reset_overlap: hresetn low 30 ns, rst_n falling 0 to 10 clk periods before it rises and low 31 ns");
+    for (int step = 0; step <= 80; step++) begin
+      real lead;
+      lead = step * period / 8.0;
+      overlap_case(30.0 - lead, 61.0 - lead, 0.0, 30.0, index++,
+                   $sformatf("reset_overlap: rst_n falling %0.3f ns before hresetn rises", lead));
+    end
+
+    // The same within half a period, where the two synchronizers may resolve the two edges one clk edge apart
+    note("reset_overlap: as before, rst_n falling 1 to 356 ps before hresetn rises, 48 cases");
+    for (int step = 0; step < 48; step++) begin
+      real lead;
+      lead = rng.range(1, 356) / 1000.0;
+      overlap_case(30.0 - lead, 61.0 - lead, 0.0, 30.0, index++,
+                   $sformatf("reset_overlap: rst_n falling %0.3f ns before hresetn rises", lead));
+    end
+
+    // rst_n first, hresetn falling 0 to 10 periods later and rising before rst_n rises
+    note("reset_overlap: rst_n low 40 ns, hresetn falling 0 to 10 clk periods after it, low 24 ns");
+    for (int step = 0; step <= 20; step++) begin
+      real delay;
+      delay = step * period / 2.0;
+      overlap_case(0.0, 40.0, delay, delay + 24.0, index++,
+                   $sformatf("reset_overlap: hresetn falling %0.3f ns after rst_n, rising first", delay));
+    end
+
+    // rst_n first, hresetn falling 0 to 10 periods later and rising 0 to 10 periods after rst_n rises
+    note({"reset_overlap: rst_n low 34 ns, hresetn falling 0 to 10 clk periods after it and rising 10 to 0 periods ",
+          "after it rises"});
+    for (int step = 0; step <= 20; step++) begin
+      real delay;
+      real after;
+      delay = step * period / 2.0;
+      after = (20 - step) * period / 2.0;
+      overlap_case(0.0, 34.0, delay, 34.0 + after, index++,
+                   $sformatf("reset_overlap: hresetn falling %0.3f ns after rst_n, rising %0.3f ns after it", delay,
+                             after));
+    end
+
+    // hresetn first, rst_n falling inside and rising 3 to 17 ns before hresetn rises
+    note("reset_overlap: hresetn low 34 to 41 ns, rst_n falling 0 to 10 clk periods after it and low 24 ns");
+    for (int step = 0; step <= 20; step++) begin
+      real delay;
+      real after;
+      delay = (20 - step) * period / 2.0;
+      after = step * period / 2.0;
+      overlap_case(delay, delay + 24.0, 0.0, 34.0 + after, index++,
+                   $sformatf("reset_overlap: rst_n falling %0.3f ns after hresetn and rising %0.3f ns before it",
+                             delay, 34.0 + after - delay - 24.0));
+    end
+    note($sformatf("reset_overlap: %0d cases", index));
+
+    // Every packet read back
+    ahb_write(REG_IRQ_ENABLE, IRQ_JOB_DONE | IRQ_BIST_DONE);
+    u_wave.ready_percent = 100;
+    read_all("reset_overlap: after the resets");
+  endtask
+
   // Run 10: memory BIST
   task automatic test_bist();
     descriptor_t [DESCRIPTORS-1:0] desc;
@@ -2232,6 +2390,7 @@ module wre_top_tb;
       "reset_ahb": test_reset_ahb();
       "reset_cross": test_reset_cross();
       "reset_meta": test_reset_meta();
+      "reset_overlap": test_reset_overlap();
       "bist": test_bist();
       "fill": test_fill();
       "gating": test_gating();

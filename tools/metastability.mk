@@ -9,7 +9,7 @@ METASTABILITY_TEST ?= reset_meta
 # Runs as test:seed, or test:seed:reset where the run must inject into that reset's registers alone. The seed is
 # the simulator's and the bench's.
 METASTABILITY_RUNS ?= $(METASTABILITY_TEST):1 $(METASTABILITY_TEST):2 $(METASTABILITY_TEST):3 $(METASTABILITY_TEST):4 \
-    reset_core:1:rst_n reset_ahb:1:hresetn reset_cross:3
+    reset_core:1:rst_n reset_ahb:1:hresetn reset_cross:3 reset_overlap:1 reset_overlap:2
 
 # Copies of RTL files in place of the files of the same name, for the bad input
 METASTABILITY_REPLACE ?=
@@ -110,3 +110,70 @@ test-metastability: $(NETSIM_MODELS)
 	fi; \
 	for log in $$found; do grep -m 1 "ERROR.*$(METASTABILITY_DISAGREE)" $$log; done
 	@echo "test-metastability: PASS, the injection failed on its bad input, which passes without it"
+
+# Overlapping resets: two-state runs of the bench's reset_overlap test at 4 lanes and at 2, with the runs under
+# injection above. At 2 lanes the package is a copy with LANES changed, as the tile's 2-lane trial synthesis has it.
+RESET_OVERLAP_RUNS ?= reset_overlap:1 reset_overlap:2
+RESET_OVERLAP_LANES2 = $(BUILD_DIR)/metastability/overlap-lanes2-rtl/wre_pkg.sv
+
+.PHONY: sim-reset-overlap test-reset-overlap
+
+sim-reset-overlap: $(NETSIM_MODELS)
+	@$(MAKE) --no-print-directory sim-metastability METASTABILITY_VARIANT=/overlap METASTABILITY_INJECT=0 \
+	    METASTABILITY_RUNS="$(RESET_OVERLAP_RUNS)" || { echo "sim-reset-overlap: FAIL at 4 lanes"; exit 1; }
+	@mkdir -p $(dir $(RESET_OVERLAP_LANES2))
+	@sed 's/^  localparam int LANES = 4;$$/  localparam int LANES = 2;/' rtl/wre_pkg.sv >$(RESET_OVERLAP_LANES2)
+	@changed=$$(diff rtl/wre_pkg.sv $(RESET_OVERLAP_LANES2) | grep -c '^>'); \
+	if [ "$$changed" -ne 1 ]; then echo "sim-reset-overlap: FAIL, the 2-lane package changed $$changed lines, not 1"; \
+	    exit 1; fi
+	@$(MAKE) --no-print-directory sim-metastability METASTABILITY_VARIANT=/overlap-lanes2 METASTABILITY_INJECT=0 \
+	    METASTABILITY_REPLACE=$(RESET_OVERLAP_LANES2) METASTABILITY_RUNS="reset_overlap:3" || \
+	    { echo "sim-reset-overlap: FAIL at 2 lanes"; exit 1; }
+	@grep -q "^[0-9.]* ns: test reset_overlap, .* 2 lanes$$" \
+	    $(BUILD_DIR)/metastability/overlap-lanes2/reset_overlap-3.log || \
+	    { echo "sim-reset-overlap: FAIL, the 2-lane run did not report 2 lanes"; exit 1; }
+	@echo "sim-reset-overlap: PASS"
+
+# The run must fail, in two states, on release 1.6's core reset, which has no hold while rst_n is low: ld_ready
+# rises between the release of hresetn and the arrival of rst_n's fall, and the packet is lost. Under injection it
+# must fail on a hold that core_rst does not keep itself, where the two synchronizers resolve the two edges one clk
+# edge apart.
+RESET_OVERLAP_BAD = $(BUILD_DIR)/metastability/overlap-bad-rtl
+
+test-reset-overlap: $(NETSIM_MODELS)
+	@mkdir -p $(RESET_OVERLAP_BAD)/no-hold $(RESET_OVERLAP_BAD)/no-self-hold
+	@sed -f tests/cases/reset_overlap_no_hold.sed rtl/wre_top.sv >$(RESET_OVERLAP_BAD)/no-hold/wre_top.sv
+	@sed -f tests/cases/reset_overlap_no_self_hold.sed rtl/wre_top.sv >$(RESET_OVERLAP_BAD)/no-self-hold/wre_top.sv
+	@for variant in no-hold:2 no-self-hold:1; do \
+	    name=$${variant%%:*}; lines=$${variant##*:}; \
+	    changed=$$(diff rtl/wre_top.sv $(RESET_OVERLAP_BAD)/$$name/wre_top.sv | grep -c '^>'); \
+	    if [ "$$changed" -ne "$$lines" ]; then \
+	        echo "test-reset-overlap: FAIL, the bad input $$name changed $$changed lines, not $$lines"; exit 1; fi; \
+	done
+	@echo "test-reset-overlap: two-state run of release 1.6's core reset"
+	@if $(MAKE) --no-print-directory sim-metastability METASTABILITY_VARIANT=/overlap-no-hold METASTABILITY_INJECT=0 \
+	    METASTABILITY_REPLACE=$(RESET_OVERLAP_BAD)/no-hold/wre_top.sv METASTABILITY_RUNS="reset_overlap:1"; then \
+	    echo "test-reset-overlap: FAIL, the run passed on release 1.6's core reset"; exit 1; \
+	fi
+	@log=$(BUILD_DIR)/metastability/overlap-no-hold/reset_overlap-1.log; \
+	for message in "ERROR ld_ready high while the core is in reset" \
+	    "LOAD_COUNT after the reset (0x030): expected 00000001, seen 00000000" "CORE_RESET read 0 in"; do \
+	    grep -m 1 -F "$$message" $$log || { echo "test-reset-overlap: FAIL, no line \"$$message\" in $$log"; exit 1; }; \
+	done
+	@echo "test-reset-overlap: runs under injection of a hold that core_rst does not keep itself"
+	@if $(MAKE) --no-print-directory sim-metastability METASTABILITY_VARIANT=/overlap-no-self-hold \
+	    METASTABILITY_REPLACE=$(RESET_OVERLAP_BAD)/no-self-hold/wre_top.sv \
+	    METASTABILITY_RUNS="reset_overlap:1 reset_overlap:2"; then \
+	    echo "test-reset-overlap: FAIL, the injected runs passed on a hold that core_rst does not keep itself"; exit 1; \
+	fi
+	@for log in $(BUILD_DIR)/metastability/overlap-no-self-hold/reset_overlap-*.log; do \
+	    grep -q "^metastability: PASS" $$log || { echo "test-reset-overlap: FAIL, the injector itself failed in $$log"; \
+	        exit 1; }; \
+	done
+	@found=$$(grep -l -F "CORE_RESET read 0 in" $(BUILD_DIR)/metastability/overlap-no-self-hold/reset_overlap-*.log); \
+	if [ -z "$$found" ]; then \
+	    echo "test-reset-overlap: FAIL, the injected runs failed without CORE_RESET reading 0 while rst_n was low"; \
+	    exit 1; \
+	fi; \
+	for log in $$found; do grep -m 1 -F "CORE_RESET read 0 in" $$log; done
+	@echo "test-reset-overlap: PASS, the run failed on both bad inputs"

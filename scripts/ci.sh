@@ -63,6 +63,7 @@ step check-tile make report-clock-tile
         test-gate-hold-checks test-check-spares test-prove-release prove-load-select test-prove-load-select test-handoff
     step prove-release make prove-release
     step metastability make sim-metastability test-metastability
+    step reset-overlap make sim-reset-overlap test-reset-overlap
     step equivalence-tile make equiv-tile
     step early-tile signoff run signoff/wre_tile.toml -j 2 --early build/wre_tile/placed.def --out "$out/so-early-tile"
 ) &
@@ -95,7 +96,7 @@ wait "$function_tile" "$function_top" "$tile_checks" "$layout_tile" "$top_checks
 # Tally; a step that left no result failed
 for name in function-tile function-top flow-tile spares-tile check-scripts prove-release measure-tile check-tile early-tile \
     equivalence-tile layout-tile flow-top check-top spares-top measure-top early-top layout-top netlist-simulations \
-    equivalence_top metastability; do
+    equivalence_top metastability reset-overlap; do
     [ -f "$out/$name.result" ] || echo failed >"$out/$name.result"
 done
 passed=$(grep -l "^passed" "$out"/*.result | wc -l)

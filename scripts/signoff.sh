@@ -56,6 +56,7 @@ step check-top make check-top BUILD_DIR="$BUILD_DIR"
     step netlist-simulations make sim-netlists BUILD_DIR="$BUILD_DIR"
     step equivalence make equiv BUILD_DIR="$BUILD_DIR"
     step metastability make sim-metastability test-metastability BUILD_DIR="$BUILD_DIR"
+    step reset-overlap make sim-reset-overlap test-reset-overlap BUILD_DIR="$BUILD_DIR"
 ) &
 own_checks=$!
 wait $tile_signoff
@@ -82,7 +83,8 @@ step idle-power python3 scripts/measure_power.py \
 # Every step must have passed; one without a result did not run.
 failed=()
 for name in tile check-tile top check-top wre_tile wre_tile-shift wre_tile-idle tile-shift-power wre_top wre_top-shift wre_top-idle \
-    spares measure-tile measure-top flat-timing netlist-simulations equivalence metastability handoff idle-power; do
+    spares measure-tile measure-top flat-timing netlist-simulations equivalence metastability reset-overlap handoff \
+    idle-power; do
     if [ "$(cat "$results/$name" 2>/dev/null)" != passed ]; then
         failed+=("$name")
     fi

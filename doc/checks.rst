@@ -218,8 +218,8 @@ fall, each flip-flop that the trace lists takes, at random and on its own, its v
 it. A first stage takes the port's old level. A flip-flop behind logic takes the value that the second copy, whose
 asynchronously asserted signals are held at their old values until just after the edge, computed there. The second
 copy is then made equal to the first again, and every output of the two must agree outside those windows, so that a
-register missing from the list shows. The runs are ``+test=reset_meta`` with seeds 1 to 4 and ``reset_core``,
-``reset_ahb`` and ``reset_cross``. Each must end with the bench's pass line and ``metastability: PASS``, which the
+register missing from the list shows. The runs are ``+test=reset_meta`` with seeds 1 to 4, ``reset_core``,
+``reset_ahb``, ``reset_cross`` and ``reset_overlap`` with seeds 1 and 2. Each must end with the bench's pass line and ``metastability: PASS``, which the
 injector prints only when no output diverged and it changed a register at a fall of each reset of the run in each
 domain with registers (``reset_core`` injects at ``rst_n`` alone, ``reset_ahb`` at ``hresetn`` alone, the others at
 both).
@@ -228,6 +228,14 @@ both).
 ``tests/cases/metastability_reset_unsynchronized.sed``: ``rst_n`` sets the ``hclk`` input synchronizer at once, so
 that the AHB unit's response and write registers take it through logic. That RTL must pass ``reset_meta`` without the
 injector and fail it with the injector, on a core write whose effect contradicts its response.
+
+``make sim-reset-overlap`` runs ``reset_overlap`` in two states at 4 lanes and, with a copy of the package whose
+``LANES`` is 2, at 2 lanes. ``make test-reset-overlap`` gives it two bad inputs.
+``tests/cases/reset_overlap_no_hold.sed`` restores release 1.6's core reset, with no hold while ``rst_n`` is low; the two-state run must fail with ``ld_ready``
+high in reset, ``LOAD_COUNT`` 0 and ``CORE_RESET`` read 0. ``tests/cases/reset_overlap_no_self_hold.sed`` leaves the
+hold to ``core_rst_pre`` alone, so ``core_rst`` drops where ``rst_n``'s two-stage copy falls one edge after
+``hresetn``'s rises, which two-state simulation never shows; the runs with the injector must fail with ``CORE_RESET``
+read 0.
 
 The injection covers falls only, at one edge, with each flip-flop settling to its old or new value within the cycle.
 It leaves out the rise of a reset, metastability that lasts into a second stage, and test mode. A fall nearer the
@@ -502,6 +510,15 @@ Each script must fail on the bad inputs in ``tests/cases/`` with the line shown.
      - release 1.5's ``hclk`` input synchronizer of ``rst_n``, set at once by the fall, and two stages into ``clk``
      - ``ERROR START sampled 0.027 ns after rst_n fell: ERROR, but STATUS 00000009 shows a start`` (one of the
        disagreements; the same RTL passes without the injector)
+   * - ``reset_overlap_no_hold.sed`` (``make test-reset-overlap``)
+     - release 1.6's core reset, without the hold while ``rst_n`` is low
+     - ``ERROR ld_ready high while the core is in reset (rst_n low 5 cycles, hresetn high)``, ``LOAD_COUNT after the
+       reset (0x030): expected 00000001, seen 00000000``, ``CORE_RESET read 0 in 2 of 7 reads of STATUS while rst_n
+       was low``
+   * - ``reset_overlap_no_self_hold.sed`` (``make test-reset-overlap``, with the injector)
+     - the hold through ``core_rst_pre`` alone, ``core_rst`` not keeping itself
+     - ``ERROR reset_overlap: rst_n falling 0.275 ns before hresetn rises: CORE_RESET read 0 in 2 of 7 reads of
+       STATUS while rst_n was low``
    * - ``gate_hold_checks_extra_register.sed`` (``make test-gate-hold-checks``)
      - one more register behind the load unit's gate than the committed checker lists
      - ``FAIL, u_load.write_program is behind u_load.u_control_gate``

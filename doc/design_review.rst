@@ -70,13 +70,16 @@ covering test or run is in the repository yet.
        reaches ``hclk`` through two flip-flops of its own, so core writes get ERROR from the third or fourth ``hclk``
        edge after ``rst_n`` falls, while ``CORE_RESET`` reads 1, and while a request is pending; the core enters
        reset only after the last write accepted after the fall has ended. Every core write gets OKAY and is done, or
-       ERROR and changes nothing. ``ahb_hreadyout`` is high in reset.
+       ERROR and changes nothing. While ``rst_n`` is low, a core reset once set holds, so two overlapping resets act
+       as one and ``CORE_RESET`` reads 1 through both. ``ahb_hreadyout`` is high in reset.
      - test=reset_cross, each reset alone and both together at the minimum length, in every cycle of a crossing,
        from a random start state; test=reset_core, also with START and the other core writes swept around a fall of
-       ``rst_n`` alone; test=reset_ahb; the metastability run, in which every flip-flop that takes a reset's fall as
-       data takes the value from before or after it at random, around core writes (test=reset_meta) and in the
-       reset runs, with the trace of each reset into each clock domain
-     - passes on the RTL (runs, R3, R46, R49 and R50)
+       ``rst_n`` alone; test=reset_ahb; test=reset_overlap, the two resets overlapping in every order, with
+       ``rst_n`` falling 0 to 10 ``clk`` periods before ``hresetn`` rises; the metastability run, in which every
+       flip-flop that takes a reset's fall as data takes the value from before or after it at random, around core
+       writes (test=reset_meta), in the overlapping resets and in the reset runs, with the trace of each reset into
+       each clock domain
+     - passes on the RTL (runs, R3, R46, R49, R50 and R53)
    * - R7
      - After a core reset in mid-burst, the load unit took a data beat as a header and never found the framing
        again. A cut waveform packet had no end.
@@ -98,11 +101,13 @@ covering test or run is in the repository yet.
        register before its write, although the controller saw it taken.
      - serious
      - Reset assertion is synchronized, and ``ld_ready`` is low at the edge at which the core enters reset, one edge
-       before the load logic's reset acts, so every beat taken before that edge is written (see C3).
+       before the load logic's reset acts, so every beat taken before that edge is written (see C3). With the two
+       resets overlapping it stays low until one cycle after the later leave edge.
      - test=reset_core, a reset asserted with a beat valid on each stream, and no beat taken; test=reset_core and
        test=reset_ahb, a load beat handshaken at the last edge before the core enters reset, for each reset and with
-       the core clock gate closed
-     - passes on the RTL (runs, R3, R46 and R49)
+       the core clock gate closed; test=reset_overlap, a NULL and a packet waiting through two overlapping resets,
+       and the packet written
+     - passes on the RTL (runs, R3, R46, R49 and R53)
    * - R10
      - The band stack was 383 um tall against about 80,300 um2 of content, which gave 55% utilization instead of 60%.
      - serious
@@ -176,9 +181,10 @@ covering test or run is in the repository yet.
      - ``ld_ready`` fell asynchronously into a controller that is not being reset.
      - serious
      - Reset assertion is synchronized as well. ``ld_ready`` falls from a register and is low at the edge at which
-       the core enters reset and after it, and ``wf_valid`` is cleared at that edge.
-     - test=reset_core; test=reset_ahb; the sign-off crossing check; the metastability run
-     - passes on the RTL (runs, R3, R46, R49 and R50)
+       the core enters reset and after it, also through two overlapping resets, and ``wf_valid`` is cleared at that
+       edge.
+     - test=reset_core; test=reset_ahb; test=reset_overlap; the sign-off crossing check; the metastability run
+     - passes on the RTL (runs, R3, R46, R49, R50 and R53)
    * - C4
      - Reusing a home-bank vector within a level made the results depend on bank arbitration.
      - serious

@@ -363,7 +363,8 @@ specified in the Katoomba-WRE interface, section "Resets".
    * - ``rst_n``
      - 24 ns
      - eleven flip-flops into ``clk`` (two that synchronize and nine that hold the core's reset back until core
-       writes are refused), then the core's two reset registers and one reset register for each tile. In ``hclk``,
+       writes are refused), then the core's two reset registers and one reset register for each tile; two more
+       flip-flops into ``clk`` whose output holds the core's reset, once set, while ``rst_n`` is low. In ``hclk``,
        two flip-flops whose output refuses core writes, and three flip-flops that carry the core's reset state.
      - the scheduler, crossbar, load, readback and BIST units, every tile, the ``hclk`` halves of every handshake
        with the core and the status copies
@@ -380,7 +381,10 @@ The 24 ns cover the longest chain that a reset spans: after a fall of ``rst_n``,
 ``clk`` and ``hclk`` running while a reset is low, because the core enters reset only through its synchronizers. The
 core enters reset on the fourth or fifth rising ``clk`` edge after ``hresetn`` falls, or the 13th or 14th after
 ``rst_n`` falls, whichever comes first; ``wf_valid`` is cleared at that edge. It leaves reset on the fourth or fifth
-edge after ``hresetn`` rises, or the 13th or 14th after ``rst_n`` rises, whichever comes later. The AHB-Lite unit
+edge after ``hresetn`` rises, or the 13th or 14th after ``rst_n`` rises, whichever comes later. Two overlapping
+resets act as one, because the core's reset holds while ``rst_n`` is low: in any order of their edges the core stays
+in reset from the earlier entry to the later leave, and ``ld_ready`` stays low. A fall of ``rst_n`` less than three
+``clk`` periods after ``hresetn`` rises may be taken as a reset of its own. The AHB-Lite unit
 accepts a transfer from the second rising ``hclk`` edge after ``hresetn`` rises. While it is in reset,
 ``ahb_hreadyout`` is high and ``ahb_hresp`` is low. Writes that target the core get an ERROR response while
 ``CORE_RESET`` reads 1. After a fall of ``rst_n`` they get it from the fourth rising ``hclk`` edge, or the third as

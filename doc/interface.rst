@@ -782,6 +782,13 @@ The core leaves reset on the fourth or fifth rising ``clk`` edge after ``hresetn
 ``rst_n`` rises, whichever comes later, and ``ld_ready`` rises at the earliest one cycle after that. The first cycle
 after a reset ends, for the load stream, is the first cycle in which ``ld_ready`` is high.
 
+Two overlapping resets act as one: once the core is in reset, it stays in reset while ``rst_n`` is low. In any order
+of the two resets' edges, the core enters reset at the earlier of the entry edges above and leaves it at the later of
+the leave edges, ``ld_ready`` is low in between, and ``CORE_RESET`` reads 1 from a few cycles after the entry until a
+few cycles after the leave. A fall of ``rst_n`` less than three ``clk`` periods after ``hresetn`` rises
+may be taken either way, as one reset with the one before, or as a reset of its own, which the core enters at the
+13th or 14th edge after the fall.
+
 The AHB unit leaves reset on the second rising edge of ``hclk`` after ``hresetn`` rises; a transfer may start from
 then on. While the AHB unit is in reset, ``ahb_hreadyout`` is high and ``ahb_hresp`` is low. ``CORE_RESET`` is the
 core's own reset state synchronized into ``hclk``. It reads 1 from a few cycles after either reset falls until a few

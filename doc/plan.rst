@@ -395,6 +395,12 @@ The interface specifies the resets in its section "Resets", with their minimum l
 - ``rst_n`` is synchronized into ``clk`` by eleven flip-flops, two that synchronize and nine that hold the core's
   reset back until core writes are refused in ``hclk``; ``hresetn`` by two. Their combination (``core_rst_pre``) is
   registered as ``core_rst_early`` and again as ``core_rst``, which every core unit uses as its synchronous reset.
+- ``rst_n`` also reaches ``clk`` through two flip-flops alone, whose output holds the core's reset, once set, while
+  ``rst_n`` is low: ``core_rst_early`` through ``core_rst_pre``, and ``core_rst`` by itself, because that copy of
+  ``rst_n`` may fall one edge after ``hresetn``'s copy rises, when the first two have already dropped. So the release
+  of ``hresetn`` cannot end a reset before the fall of ``rst_n`` has passed the eleven stages, and two overlapping
+  resets act as one. The hold ends at the second or third edge after ``rst_n`` rises, before the eleven stages release
+  the core, so it moves no entry or leave edge.
 - Reset assertion is synchronized as well. ``ld_ready``'s register falls on ``core_rst_pre``, so ``ld_ready`` is low
   at the edge at which ``core_rst`` rises, and a beat taken at the edge before reaches its bank at the edge at which
   ``core_rst`` clears the load logic. The readback clears ``wf_valid`` on ``core_rst_early``, at that same edge, which

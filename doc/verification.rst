@@ -14,6 +14,12 @@ Each run is one test, chosen by ``+test=NAME``. Random choices come from the mod
 ``BENCH PASS`` when no check failed, and with ``BENCH FAIL`` and the error count otherwise. Every failed check prints
 its time, the port or register, the expected value and the value seen. A watchdog ends a run that hangs.
 
+In every run, ``ld_ready`` and ``wf_valid`` must be low while the engine is in reset. The bench takes the engine to
+be in reset from two cycles after a reset's entry edge, and keeps it there while ``hresetn`` is low or while ``rst_n``
+has been low since before the previous falling ``clk`` edge, since two overlapping resets act as one; a fall of
+``rst_n`` in the same half cycle as the rise of ``hresetn`` keeps nothing. After each release, ``ld_ready`` must stay
+low until one cycle before that reset's leave edge.
+
 Files
 -----
 
@@ -157,6 +163,19 @@ Runs
        values. Ends with a readback job and counts of the outcomes by kind and offset. Its limits do not depend on
        the edges at which the core enters and leaves reset.
      - R6; Resets, Register map
+   * - ``+test=reset_overlap``
+     - Not one of the sign-off runs: ``make sim-reset-overlap`` runs it in two states at 4 lanes (seeds 1 and 2) and
+       at 2 lanes (seed 3), and the metastability run runs it with the injector (seeds 1 and 2). The two resets
+       overlap in 171 cases, each at a random phase against ``clk``: ``hresetn`` low 30 ns with ``rst_n`` falling 0
+       to 10 ``clk`` periods before it rises, in eighths of a period, and 48 more within half a period at random,
+       ``rst_n`` low 31 ns; ``hresetn`` falling 0 to 10 periods into a reset of ``rst_n`` and rising before it, or 0
+       to 10 periods after it; and ``rst_n`` inside a reset of ``hresetn``, rising 3 to 17 ns before it. From 12 ns
+       into each reset the stream holds a NULL and a vector packet of four data beats. The bench's reset check keeps
+       the engine in reset while either reset is low once it has entered, so ``ld_ready`` must stay low until the
+       later leave edge; while the AHB unit is out of reset and ``rst_n`` low, ``STATUS`` is read back to back from
+       its first transfer and ``CORE_RESET`` must read 1; after the reset ``LOAD_COUNT`` must read 1 and
+       ``LOAD_ERROR`` 0. Every packet is read back at the end.
+     - R6, R9, C3; Resets, Load stream
    * - ``+test=bist``
      - First a BIST with read data bit 37 of vector bank 26 held at 1 by the bank model, which must end with
        ``BIST_FAIL`` in ``STATUS``, ``BIST_FAIL_LOW`` = 0 and ``BIST_FAIL_HIGH`` = 0x4. Then BIST_START in the middle

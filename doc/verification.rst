@@ -166,7 +166,7 @@ Runs
    * - ``+test=reset_overlap``
      - Not one of the sign-off runs: ``make sim-reset-overlap`` runs it in two states at 4 lanes (seeds 1 and 2) and
        at 2 lanes (seed 3), and the metastability run runs it with the injector (seeds 1 and 2). The two resets
-       overlap in 171 cases, each at a random phase against ``clk``: ``hresetn`` low 30 ns with ``rst_n`` falling 0
+       overlap in 192 cases, each at a random phase against ``clk``: ``hresetn`` low 30 ns with ``rst_n`` falling 0
        to 10 ``clk`` periods before it rises, in eighths of a period, and 48 more within half a period at random,
        ``rst_n`` low 31 ns; ``hresetn`` falling 0 to 10 periods into a reset of ``rst_n`` and rising before it, or 0
        to 10 periods after it; and ``rst_n`` inside a reset of ``hresetn``, rising 3 to 17 ns before it. From 12 ns

@@ -232,18 +232,82 @@ $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco
 
 eco: $(RESULTS)/5_4_eco.odb
 
+# ==== Trim of hold delay on the input port paths that flat timing finds short of setup (tools/port_trim.tcl), where
+# a level sets TRIM_PORTS: flat sessions of the repaired database with the tiles' final netlists plan it and check
+# hold at every mode and corner, and an edit of the routed database applies it. The final stage starts from its
+# result, or from the repair's where a level sets no TRIM_PORTS.
+ifneq ($(strip $(TRIM_PORTS)),)
+TRIM_DIR = $(LEVEL_DIR)/trim
+TRIM_TILE_DIR = $(abspath $(BUILD_DIR))/wre_tile/final
+TRIM_TILE_FILES = $(TRIM_TILE_DIR)/wre_tile.v $(TRIM_TILE_DIR)/wre_tile.spef
+TRIM_MODE_SDCS = $(foreach mode,func shift,$(PROJECT_ROOT)/constraints/$(DESIGN_NAME)_$(mode).sdc)
+TRIM_SCRIPTS = $(PROJECT_ROOT)/tools/port_trim.tcl $(RC_SCRIPT) $(PRE_FINAL_REPORT_TCL) $(FLOW_SDC_FILES) \
+    $(TRIM_MODE_SDCS)
+TRIM_CHECKS = func:slow func:fast shift:slow shift:fast
+ROUTED_ODB = $(RESULTS)/5_5_trim.odb
+
+$(STAMPS)/trim: $(RESULTS)/5_4_eco.odb FORCE
+	$(call refresh_stamp,$@,$(RESULTS)/5_4_eco.odb $(TRIM_TILE_FILES) $(TRIM_SCRIPTS),$(call settings_of,TRIM_PORTS TRIM_SETUP_TARGET HOLD_SLACK_MARGIN LAYOUT_DONT_USE MACRO_LIBS MACRO_LIBS_fast SRAM_LIBS))
+
+# A flat session at one mode and corner: $(1) mode, $(2) corner, $(3) log, then the phase's own variables
+trim_flat = LIB_FILES="$(if $(filter slow,$(2)),$(SLOW_CELL_LIBS),$(FAST_CELL_LIBS)) $(SRAM_LIBS)" MODE=$(1) \
+	CORNER_NAME=$(2) SDC=$(PROJECT_ROOT)/constraints/$(DESIGN_NAME)_$(1).sdc TOP_NETLIST=$(TRIM_DIR)/$(DESIGN_NAME).v \
+	TOP_SPEF=$(TRIM_DIR)/$(DESIGN_NAME).spef TILE_NETLIST=$(TRIM_TILE_DIR)/wre_tile.v \
+	TILE_SPEF=$(TRIM_TILE_DIR)/wre_tile.spef TRIM_PORTS="$(TRIM_PORTS)" TRIM_SETUP_TARGET=$(TRIM_SETUP_TARGET) \
+	HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) PHASE=plan
+
+$(RESULTS)/5_5_trim.odb: $(STAMPS)/trim
+	@echo "port trim of $(DESIGN_NAME) in $(TRIM_DIR)"
+	@for file in $(TRIM_TILE_FILES); do test -f $$file || { echo "port trim: $$file is missing"; exit 1; }; done
+	@rm -rf $(TRIM_DIR) && mkdir -p $(TRIM_DIR)
+	@start=$$(date +%s); \
+	PHASE=export LIB_FILES="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" ODB_IN=$(RESULTS)/5_4_eco.odb RC_TCL=$(RC_SCRIPT) \
+	EXTRA_RC_TCL="$(PRE_FINAL_REPORT_TCL)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	OUT_NETLIST=$(TRIM_DIR)/$(DESIGN_NAME).v OUT_SPEF=$(TRIM_DIR)/$(DESIGN_NAME).spef \
+	$(LAYPNR) -exit -no_init -threads $(THREADS) $(PROJECT_ROOT)/tools/port_trim.tcl >$(TRIM_DIR)/export.log 2>&1 \
+	    || { tail -n 20 $(TRIM_DIR)/export.log; echo "port trim: the export failed"; exit 1; }; \
+	$(call trim_flat,func,slow) PLAN_OUT=$(TRIM_DIR)/plan.txt \
+	$(LAYPNR) -exit -no_init -threads $(THREADS) $(PROJECT_ROOT)/tools/port_trim.tcl >$(TRIM_DIR)/plan.log 2>&1 \
+	    || { tail -n 20 $(TRIM_DIR)/plan.log; echo "port trim: the plan failed"; exit 1; }; \
+	grep -h "^port trim:" $(TRIM_DIR)/plan.log; \
+	for check in $(TRIM_CHECKS); do mode=$${check%%:*}; corner=$${check##*:}; \
+	    if [ $$corner = slow ]; then libs="$(SLOW_CELL_LIBS)"; else libs="$(FAST_CELL_LIBS)"; fi; \
+	    LIB_FILES="$$libs $(SRAM_LIBS)" MODE=$$mode CORNER_NAME=$$corner \
+	    SDC=$(PROJECT_ROOT)/constraints/$(DESIGN_NAME)_$$mode.sdc TOP_NETLIST=$(TRIM_DIR)/$(DESIGN_NAME).v \
+	    TOP_SPEF=$(TRIM_DIR)/$(DESIGN_NAME).spef TILE_NETLIST=$(TRIM_TILE_DIR)/wre_tile.v \
+	    TILE_SPEF=$(TRIM_TILE_DIR)/wre_tile.spef TRIM_PORTS="$(TRIM_PORTS)" HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
+	    PHASE=plan PLAN_IN=$(TRIM_DIR)/plan.txt REJECT_OUT=$(TRIM_DIR)/reject_$${mode}_$$corner.txt \
+	    $(LAYPNR) -exit -no_init -threads $(THREADS) $(PROJECT_ROOT)/tools/port_trim.tcl \
+	        >$(TRIM_DIR)/check_$${mode}_$$corner.log 2>&1 \
+	        || { tail -n 20 $(TRIM_DIR)/check_$${mode}_$$corner.log; echo "port trim: the check at $$check failed"; exit 1; }; \
+	    grep -h "^port trim:" $(TRIM_DIR)/check_$${mode}_$$corner.log; \
+	done; \
+	PHASE=apply ODB_IN=$(RESULTS)/5_4_eco.odb ODB_OUT=$@ FLOW_SDC=$(FLOW_SDC) RC_TCL=$(RC_SCRIPT) \
+	LIBS_SLOW="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" LIBS_FAST="$(FAST_CELL_LIBS) $(MACRO_LIBS_fast)" \
+	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" PLAN_IN=$(TRIM_DIR)/plan.txt \
+	REJECTS="$(foreach check,$(TRIM_CHECKS),$(TRIM_DIR)/reject_$(subst :,_,$(check)).txt)" \
+	$(LAYPNR) -exit -no_init -threads $(THREADS) $(PROJECT_ROOT)/tools/port_trim.tcl >$(TRIM_DIR)/apply.log 2>&1 \
+	    || { tail -n 40 $(TRIM_DIR)/apply.log; echo "port trim: the edit failed, see $(TRIM_DIR)/apply.log"; exit 1; }; \
+	echo "port trim took $$(( $$(date +%s) - start )) s"
+	@grep -h "^port trim:\|^Port trim:" $(TRIM_DIR)/apply.log
+
+trim: $(RESULTS)/5_5_trim.odb
+else
+ROUTED_ODB = $(RESULTS)/5_4_eco.odb
+endif
+
 # The final stage writes the database, DEF, netlist and SPEF; the stream joins the DEF and the cells' GDS, each
 # cell kept as an instance, with the platform's layer map.
 FINAL_DIR = $(LEVEL_DIR)/final
 FINAL_FILES = $(addprefix $(FINAL_DIR)/$(DESIGN_NAME),.def .gds .v .spef .sdc)
 FINAL_SCRIPTS = $(PRE_FINAL_REPORT_TCL) $(POST_FINAL_REPORT_TCL) $(LAYER_PARASITICS_FILE)
 
-$(STAMPS)/final: $(RESULTS)/5_4_eco.odb FORCE
-	$(call refresh_stamp,$@,$(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.sdc $(FINAL_SCRIPTS),$(call stage_settings,final,$(LAYOUT_SETTINGS)))
+$(STAMPS)/final: $(ROUTED_ODB) FORCE
+	$(call refresh_stamp,$@,$(ROUTED_ODB) $(RESULTS)/5_route.sdc $(FINAL_SCRIPTS),$(call stage_settings,final,$(LAYOUT_SETTINGS)))
 
 # The final steps read the routed database under its stock name, so the repaired one takes its place.
 $(FINAL_FILES) &: $(STAMPS)/final
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	cp $(ROUTED_ODB) $(RESULTS)/5_route.odb
 	$(call run_orfs,final,do-finish do-gds)
 	@mkdir -p $(FINAL_DIR)
 	@for kind in def gds v spef sdc; do cp $(RESULTS)/6_final.$$kind $(FINAL_DIR)/$(DESIGN_NAME).$$kind; done

@@ -157,6 +157,12 @@ export HOLD_PADDING = none
 # +10.9 ps where the final report read -3.7 ps, on ld_data inputs into the load unit's beat registers (R42b), and
 # +20.7 ps against -0.6 ps at a margin of 20 ps (R42c), whose delay cells behind weak port buffers read slower there.
 export ROUTED_SETUP_MARGIN = 30
+# Trim of hold delay on the core clock's input port paths (tools/port_trim.tcl). Flat timing counts their budgets
+# from the mean clock arrival of the whole hierarchy, about 24 ps later at SS than the top's own (run R54), and the
+# routed repair left 196 ends at the load unit's beat registers between -0.7 and +11 ps there, each behind two or
+# three hold cells with 30 ps or more of hold in hand at FF. Ends under the target get one size off their largest.
+export TRIM_PORTS = ld_valid ld_data[*] ld_last wf_ready
+export TRIM_SETUP_TARGET = 15
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_setup.tcl

@@ -119,10 +119,10 @@ reason = "the scan inputs are read only in shift mode; in functional mode scan_e
 
 [[crossing]]
 scheme = "static"
-from = ["u_cdc.status_copy"]
+from = ["*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "one of the top's chains ends on an AHB-clock flip-flop (in this layout a bit of the crossing's status copy); the scan outputs are read only in shift mode, and in functional mode they carry no data"
+reason = "each of the top's chains ends with the AHB clock's flip-flops, which the layout chooses; the scan outputs are read only in shift mode, and in functional mode they carry no data"
 
 # Activity for power and drop: the named run, inside the window that its FIGURE lines mark
 [power]

@@ -347,6 +347,15 @@ standard cells, against the 7% target (run R21e). With the shift budgets counted
 port reaches, the 110 behind the scan inputs fell to 5, and the released top has 1,279 cells, 1.44% (run R25).
 ``make report-hold-buffers`` itemizes them by start and endpoint and by the port buses behind them.
 
+The top's flow and its sign-off count each port budget from the mean clock arrival at the top's own registers; flat
+timing counts it from the mean over every register of the engine, tiles included, which comes about 24 ps later at
+SS (run R54). The load port's paths into the load unit's beat registers lose that much in flat timing, and each
+passes two or three hold cells that the tree and global-routing stages put in on estimated wires, with 30 ps or more
+of hold in hand once the top is routed. A port trim stage after the routed repair therefore times the repaired top
+flat with its tiles and takes one size off the largest hold cell of each path from the core clock's input ports that
+is under 15 ps there, where every mode and corner keeps that end's hold at the 6 ps margin: 196 cells in run R54,
+which took flat timing's setup at SS from -0.7 to +17.5 ps.
+
 =======================================  ==================  ==================================================
 Clock path at SS                         Insertion (ps)      Source
 =======================================  ==================  ==================================================

@@ -77,10 +77,13 @@ EQUIV_FRESH_place = $(EQUIV_FRESH_synth) --fresh $(STAMPS)/floorplan $(RESULTS)/
 EQUIV_FRESH_cts = $(EQUIV_FRESH_place) --fresh $(STAMPS)/cts $(RESULTS)/4_cts.odb
 EQUIV_FRESH_grt = $(EQUIV_FRESH_cts) --fresh $(STAMPS)/grt $(RESULTS)/5_1_grt.odb
 EQUIV_FRESH_route = $(EQUIV_FRESH_grt) --fresh $(STAMPS)/route $(RESULTS)/5_route.odb
-EQUIV_FRESH_final = $(EQUIV_FRESH_route) --fresh $(STAMPS)/eco $(RESULTS)/5_4_eco.odb \
+# A level with the port trim (TRIM_PORTS) has the trim's stage between the routed repair and the final stage.
+EQUIV_FRESH_trim = $(if $(strip $(TRIM_PORTS)),--fresh $(STAMPS)/trim $(RESULTS)/5_5_trim.odb)
+EQUIV_FRESH_final = $(EQUIV_FRESH_route) --fresh $(STAMPS)/eco $(RESULTS)/5_4_eco.odb $(EQUIV_FRESH_trim) \
     --fresh $(STAMPS)/final $(RESULTS)/6_final.odb
 EQUIV_RECORDED = $(VERILOG_FILES) $(SYNTH_NETLIST) \
-    $(addprefix $(RESULTS)/,2_floorplan.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb 5_3_fillcell.odb 5_4_eco.odb)
+    $(addprefix $(RESULTS)/,2_floorplan.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb 5_3_fillcell.odb 5_4_eco.odb \
+    $(if $(strip $(TRIM_PORTS)),5_5_trim.odb))
 
 # Scan
 # From placement on the chains are stitched: scan_en is held at 0 and the scan outputs leave both designs. The

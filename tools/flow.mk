@@ -244,10 +244,12 @@ TRIM_MODE_SDCS = $(foreach mode,func shift,$(PROJECT_ROOT)/constraints/$(DESIGN_
 TRIM_SCRIPTS = $(PROJECT_ROOT)/tools/port_trim.tcl $(RC_SCRIPT) $(PRE_FINAL_REPORT_TCL) $(FLOW_SDC_FILES) \
     $(TRIM_MODE_SDCS)
 TRIM_CHECKS = func:slow func:fast shift:slow shift:fast
+# The fill cells of each threshold that the level uses, as the platform extends the level's list for its fill stage
+TRIM_FILL_CELLS = $(FILL_CELLS) $(foreach vt,$(filter-out RVT,$(ASAP7_USE_VT)),$(patsubst %_R,%_$(patsubst %VT,%,$(vt)),$(FILL_CELLS)))
 ROUTED_ODB = $(RESULTS)/5_5_trim.odb
 
 $(STAMPS)/trim: $(RESULTS)/5_4_eco.odb FORCE
-	$(call refresh_stamp,$@,$(RESULTS)/5_4_eco.odb $(TRIM_TILE_FILES) $(TRIM_SCRIPTS),$(call settings_of,TRIM_PORTS TRIM_SETUP_TARGET HOLD_SLACK_MARGIN LAYOUT_DONT_USE MACRO_LIBS MACRO_LIBS_fast SRAM_LIBS))
+	$(call refresh_stamp,$@,$(RESULTS)/5_4_eco.odb $(TRIM_TILE_FILES) $(TRIM_SCRIPTS),$(call settings_of,TRIM_PORTS TRIM_SETUP_TARGET HOLD_SLACK_MARGIN LAYOUT_DONT_USE MACRO_LIBS MACRO_LIBS_fast SRAM_LIBS TRIM_FILL_CELLS))
 
 # A flat session at one mode and corner: $(1) mode, $(2) corner, $(3) log, then the phase's own variables
 trim_flat = LIB_FILES="$(if $(filter slow,$(2)),$(SLOW_CELL_LIBS),$(FAST_CELL_LIBS)) $(SRAM_LIBS)" MODE=$(1) \
@@ -284,7 +286,7 @@ $(RESULTS)/5_5_trim.odb: $(STAMPS)/trim
 	done; \
 	PHASE=apply ODB_IN=$(RESULTS)/5_4_eco.odb ODB_OUT=$@ FLOW_SDC=$(FLOW_SDC) RC_TCL=$(RC_SCRIPT) \
 	LIBS_SLOW="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" LIBS_FAST="$(FAST_CELL_LIBS) $(MACRO_LIBS_fast)" \
-	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" PLAN_IN=$(TRIM_DIR)/plan.txt \
+	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FILL_CELLS="$(TRIM_FILL_CELLS)" PLAN_IN=$(TRIM_DIR)/plan.txt \
 	REJECTS="$(foreach check,$(TRIM_CHECKS),$(TRIM_DIR)/reject_$(subst :,_,$(check)).txt)" \
 	$(LAYPNR) -exit -no_init -threads $(THREADS) $(PROJECT_ROOT)/tools/port_trim.tcl >$(TRIM_DIR)/apply.log 2>&1 \
 	    || { tail -n 40 $(TRIM_DIR)/apply.log; echo "port trim: the edit failed, see $(TRIM_DIR)/apply.log"; exit 1; }; \

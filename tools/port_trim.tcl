@@ -223,6 +223,21 @@ proc trim_apply {} {
     set result [follow_edits -detailed -extract_args $extraction]
     global_route -end_incremental
     set markers [finish_route]
+
+    # The edit takes the fill cells out; the rows are filled again as the route stage fills them, since the wells
+    # reach their taps only through continuous rows.
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    set filled 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER" || [string match "DECAP*" [[$inst getMaster] getName]]} {
+            incr filled
+        }
+    }
+    puts "port trim: $filled fill and decap cells after the edit"
+    if {$filled == 0} {
+        error "port trim: no fill cell in the rows after the edit"
+    }
     extract_parasitics {*}$extraction
     puts "port trim: $changed hold cells a size smaller, [dict size $rejected] ends kept as they were"
     puts "port trim: edit routed: $result"

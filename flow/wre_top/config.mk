@@ -176,7 +176,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_restore.tcl
 export TOP_CLOCK_PORTS = clk hclk scan_clk_g0 scan_clk_g1 scan_clk_g2 scan_clk_g3 scan_clk_g4
 # The router's passes stop with some hundred markers at the crowded tile edges; its finishing step mends them.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_finish.tcl
-# Fill with regular-threshold cells alone; the platform's list also holds the leakier low-threshold decaps.
+# Fill cells of the regular threshold; the platform adds the same cells of each other threshold in ASAP7_USE_VT.
 export FILL_CELLS = $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_R)
 
 # Reports

@@ -25,17 +25,17 @@ wre_top,bench_shift_end_ns,2079
 wre_top,bench_shift_start_ns,71
 wre_top,bench_steady_end_ns,3209
 wre_top,bench_steady_start_ns,1019
-wre_top,cell_area_um2,7429.12
+wre_top,cell_area_um2,7447.62
 wre_top,core_area_um2,146789
 wre_top,die_area_um2,148448
-wre_top,excepted_endpoints,15398
+wre_top,excepted_endpoints,15412
 wre_top,exceptions,17
-wre_top,hold_slack_ns,0.002837
+wre_top,hold_slack_ns,0.001462
 wre_top,max_delays_ns,0.714
 wre_top,multicycles,3
 wre_top,period_ns,0.714
-wre_top,power_mw,194.599
-wre_top,setup_slack_ns,0.023512
-wre_top,synth_cells,39379
-wre_top,timed_endpoints,56105
-wre_top,wire_length_um,1.72444e+06
+wre_top,power_mw,194.308
+wre_top,setup_slack_ns,0.039719
+wre_top,synth_cells,39566
+wre_top,timed_endpoints,56112
+wre_top,wire_length_um,1.7522e+06

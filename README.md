@@ -9,24 +9,25 @@ bit-parallel; the top (`wre_top`) holds the program in eight 256x256 instruction
 
 ![Routed top: tiles in the north and south rows, instruction banks and stacked vector banks in the memory rows, spine across the middle](runs/wre_top_routed.png)
 
-**Release 1.6 is commit `a334760`** (release 1.5 was `25e6fec`, release 1.4 `f617084`, release 1.3 `f6fce24`,
-release 1.2 `6557a92`, release 1.1 `5517005`, release 1.0 `b6f815f`). It mends how the AHB unit learns of a fall of
-`rst_n`. The fall now reaches `hclk` through a two-flop synchronizer, which refuses core writes from the third or
-fourth `hclk` edge after it, and the core enters reset only at the 13th or 14th `clk` edge, after the last core write
-accepted has ended. Every core write gets OKAY and is done, or gets ERROR and changes nothing. The change adds
-registers, so the top was laid out again as a new run; no ECO script or patch was written, and the tile, whose RTL
-and flow did not change, came out byte for byte as in release 1.5. A new own check, the reset metastability run,
-makes each flip-flop that takes a reset's fall as data take its value from before or after the fall at random; it
-fails release 1.5's RTL and passes this one. The release run (R51) ran `make signoff` on `a334760` from a clean
-checkout with an empty build folder and an empty `HOME`: both levels from synthesis to GDS, every project check,
-each level's whole sign-off with its shift and idle variants beside it, and the hand-off, in 2 hours 2 minutes.
-Every step passed. The commits after `a334760` change documents and records only.
+**Release 1.7 is commit `b77300b`** (release 1.6 was `a334760`, release 1.5 `25e6fec`, release 1.4 `f617084`,
+release 1.3 `f6fce24`, release 1.2 `6557a92`, release 1.1 `5517005`, release 1.0 `b6f815f`). It mends two overlapping
+resets. A core reset, once set, now holds while a two-flop copy of `rst_n` in `clk` is low, so the release of
+`hresetn` can no longer end a reset before the fall of `rst_n` has passed its eleven stages: in any order of the two
+resets' edges the core stays in reset from the earlier entry edge to the later leave edge, `ld_ready` stays low, and
+`CORE_RESET` reads 1 in between. No entry or leave edge moved. The change adds registers, so the top was laid out
+again as a new run, and the tile, whose RTL and flow did not change, came out byte for byte as in release 1.6. No
+ECO script or patch was written for the mend, and none of an earlier release is made obsolete by this layout. On the
+new layout flat timing missed setup by 0.7 ps on the load port, and a new scripted stage after the routed repair,
+the port trim, takes one size off a hold cell on each of 196 such paths. The release run (R57) ran `make signoff` on
+`b77300b` from a clean checkout with an empty build folder and an empty `HOME`: both levels from synthesis to
+GDS, every project check, each level's whole sign-off with its shift and idle variants beside it, and the hand-off,
+in 1 hour 29 minutes. Every step passed. The commits after `b77300b` change documents and records only.
 
-**The tile is signed off; the top is not.** The tile's whole sign-off ends in SIGNOFF PASS with 27 checks, and
-`signoff run --release` on the same build passes its release bars too, with 28 checks (R51b). The top's
-ends in SIGNOFF OPEN: 28 checks pass, among them setup, hold, IR drop, DRC, LVS, gate simulation and mutants, and its
-`sdc` check stays open on a `tool:` row, so `signoff run --release` was not run for it. Flat timing of the whole
-hierarchy stands in for that row and passes, for every scan port too.
+**The tile is signed off; the top is not.** The tile's whole sign-off ends in SIGNOFF PASS with 27 checks; its release
+bars (`signoff run --release`) were not run for this release, and passed with 28 checks on release 1.6's
+byte-identical tile (R51b). The top's ends in SIGNOFF OPEN: 28 checks pass, among them setup, hold, IR drop, DRC, LVS, gate simulation and
+mutants, and its `sdc` check stays open on a `tool:` row, so `signoff run --release` was not run for it. Flat timing
+of the whole hierarchy stands in for that row and passes, for every scan port too.
 
 ## Spare cells
 
@@ -39,12 +40,11 @@ integration notes tell how a metal-only change uses them.
 
 | Figure | Tile | Top | Run |
 |---|---|---|---|
-| Clusters | 16 | 79 | check-spares (R51) |
-| Cells by kind | 32 `SDFHx1`, 32 `DFFHQNx1`, 48 each of `NAND2x1`, `NOR2x1`, `INVx1`, 16 each of `AO21x1`, `OA21x2`, `XOR2x1`, `BUFx2`, `TIEHIx1`, 32 `TIELOx1` (320) | 158 `SDFHx1`, 158 `DFFHQNx1`, 237 each of `NAND2x1`, `NOR2x1`, `INVx1`, 79 each of `AO21x1`, `OA21x2`, `XOR2x1`, `BUFx2`, `TIEHIx1`, 158 `TIELOx1` (1,580) | check-spares (R51) |
-| Area, share of standard-cell area | 40.59 um2, 1.15% | 200.42 um2, 2.70% | check-spares (R51) |
-| Worst distance from a standard cell to a cluster | 16.34 um (rule 20 um) | 28.27 um (rule 30 um) | check-spares (R51) |
-| Fixed, tied, outputs open, unchanged from placement to route | yes, 320 of 320 | yes, 1,580 of 1,580 | check-spares (R51) |
-| Leakage at full load (TT) | 0.033 uW, 0.4% of the tile's 8.5 uW | 0.164 uW, 0.08% of the top's 205 uW | sign-off power, instance table (R51) |
+| Clusters | 16 | 79 | check-spares (R57) |
+| Cells by kind | 32 `SDFHx1`, 32 `DFFHQNx1`, 48 each of `NAND2x1`, `NOR2x1`, `INVx1`, 16 each of `AO21x1`, `OA21x2`, `XOR2x1`, `BUFx2`, `TIEHIx1`, 32 `TIELOx1` (320) | 158 `SDFHx1`, 158 `DFFHQNx1`, 237 each of `NAND2x1`, `NOR2x1`, `INVx1`, 79 each of `AO21x1`, `OA21x2`, `XOR2x1`, `BUFx2`, `TIEHIx1`, 158 `TIELOx1` (1,580) | check-spares (R57) |
+| Area, share of standard-cell area | 40.59 um2, 1.15% | 200.42 um2, 2.69% | check-spares (R57) |
+| Worst distance from a standard cell to a cluster | 16.34 um (rule 20 um) | 28.00 um (rule 30 um) | check-spares (R57) |
+| Fixed, tied, outputs open, unchanged from placement to route | yes, 320 of 320 | yes, 1,580 of 1,580 | check-spares (R57) |
 
 The top's share is above the expected 1 to 2% because its cell rows are cut by 40 SRAMs and eight tiles into many
 pieces, each needing a cluster within 30 um, while its cells fill only about a seventh of those rows. Equivalence
@@ -57,114 +57,130 @@ The engine's full-load standard-cell power is the top's cells plus eight tiles o
 (`scripts/measure_power.py` from the sign-off power runs; `scripts/power_breakdown.py` for the parts). The SRAMs' 4 mW
 each is outside the figure.
 
-| Part (mW) | Tile, release 1.5 (R47) | Tile, release 1.6 (R51) | Top, release 1.5 (R47) | Top, release 1.6 (R51) | Engine, release 1.5 | Engine, release 1.6 |
+| Part (mW) | Tile, release 1.6 (R51) | Tile, release 1.7 (R57) | Top, release 1.6 (R51) | Top, release 1.7 (R57) | Engine, release 1.6 | Engine, release 1.7 |
 |---|---|---|---|---|---|---|
-| Clock network: tree buffers, muxes and gates | 0.255 | 0.257 | 6.183 | 6.500 | 8.23 | 8.55 |
-| Registers, clock pins included | 0.999 | 1.005 | 3.449 | 3.694 | 11.44 | 11.73 |
-| Logic | 0.409 | 0.412 | 2.453 | 2.634 | 5.73 | 5.93 |
-| Repair buffers | 0.403 | 0.405 | 3.696 | 3.682 | 6.92 | 6.92 |
+| Clock network: tree buffers, muxes and gates | 0.257 | 0.257 | 6.500 | 6.239 | 8.55 | 8.29 |
+| Registers, clock pins included | 1.005 | 1.005 | 3.694 | 3.598 | 11.73 | 11.64 |
+| Logic | 0.412 | 0.412 | 2.634 | 2.642 | 5.93 | 5.93 |
+| Repair buffers | 0.405 | 0.405 | 3.682 | 3.731 | 6.92 | 6.97 |
 | Spare cells | 0.00003 | 0.00003 | 0.0002 | 0.0002 | 0.0004 | 0.0004 |
-| Total | 2.066 | 2.079 | 15.780 | 16.511 | 32.31 | 33.14 (85.1% of release 1.2's 38.93) |
-| Of which leakage | 0.0085 | 0.0085 | 0.183 | 0.205 | 0.251 | 0.273 |
+| Total | 2.079 | 2.079 | 16.511 | 16.210 | 33.14 (85.1% of release 1.2's 38.93) | 32.84 (84.4% of release 1.2's 38.93) |
+| Of which leakage | 0.0085 | 0.0085 | 0.205 | 0.205 | 0.273 | 0.273 |
 
-The engine's full-load power rose by 0.83 mW, 2.6%, against release 1.5. The tile's layout is the same, and its 0.6%
-follows the power window, which the bench's later reset edges moved and shortened from 2,203 to 2,190 ns. The top's
-rise, 0.73 mW, lies mostly in its clock network and registers; its new layout has more hold buffers (2.34% of the
-cell area against 1.30%) and more super-low-threshold cells (18.5% against 17.5%). The cause of the rest is not
-traced. Idle power is 5.0% of full load (1.648 of 33.14 mW), within the 15% limit.
+The engine's full-load power fell by 0.30 mW against release 1.6, all in the top: its new layout's clock network
+draws 0.26 mW less and its registers 0.10 mW less, and its repair buffers 0.05 mW more; the tile is unchanged. The
+cause of the clock network's fall is not traced. Idle power is 5.2% of full load (1.704 of 32.84 mW), within the 15% limit.
 
 ## Targets and results
 
-Figures come from the release run R51 (`a334760`); `runs/runs.rst` describes each run.
+Figures come from the release run R57 (`b77300b`); `runs/runs.rst` describes each run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Level set of 4,096 gates at 4 lanes | 128 cycles | 128 cycles | sign-off bench, test=workload (R51) |
-| Tile setup and hold, func and shift, SS and FF | slack not negative | setup +15.7 ps, hold +5.1 ps; every timing check passes | tile sign-off (R51) |
-| Top setup and hold, func and shift, SS and FF | slack not negative | setup +23.5 ps, hold +2.8 ps (worst of both modes and corners, both in func; hold in shift at FF +2.9 ps); every timing check passes | top sign-off (R51) |
-| Flat timing of the engine, both modes | slack not negative | setup +5.2 ps func SS, +547.3 ps shift SS; hold +5.8 ps func FF, +5.8 ps shift FF; every scan port in shift at SS and FF (worst: `scan_in` hold +27.3 ps at FF) | flat timing (R51) |
-| Core clock skew across the hierarchy | at most 120 ps | 63.4 ps at SS, 40.9 ps at FF (SRAMs 3.0 ps after the registers' mean at SS) | flat timing (R51) |
-| Clock slew on every clock-network pin, each corner and mode | at most 60 ps | top 56.2 ps (func) and 51.3 ps (shift), tile 59.7 ps, all at SS | clock reports (R51) |
-| Tile utilization | 62% within 2 points | 62.3%, spares included | measure_cells (R51) |
-| Top utilization | 60% within 2 points | 59.6%, spares included | measure_cells (R51) |
-| Outline | tile at most 6,100 um2, top at most 156,200 um2 | 6,042 um2, 148,448 um2 (unchanged) | sign-off goals (R51) |
-| Hold buffers | under 7% of cell area | tile 1.32%, top 2.34% (2,091 cells) | measure_cells (R51) |
-| SLVT share | at most 25% of cells | tile 0.6%, top 18.5% | measure_cells (R51) |
-| Scan flops on one shift edge | at most a quarter | tile groups 18.8% each, top 24.6% of 30,091; the 380 spare flip-flops are on no chain | measure_scan (R51) |
-| Chain flush with capture, all 36 chains, staggered clocks, scan-enable protocol | passes | passes on the final netlists, with the top's chains captured through the root gate and each of its 51 unit gates | netlist simulation (R51) |
-| Memory BIST of all 40 SRAMs | passes in netlist simulation | passes on the final netlists | netlist simulation (R51) |
-| No control output unknown after reset | four-state simulation | passes at both levels, spare flip-flops left out by name | netlist simulation (R51) |
-| Equivalence of each level's last netlist with its RTL | proved | both equivalent, spares left out by name (tile 48 s; top 4 s and 3 s in two linked proofs) | make equiv (R51) |
-| Static IR drop, top share, sustained workload | 1.8% | 0.88% (VDD), 0.89% (VSS) at 194.6 mW | top sign-off (R51) |
-| Static IR drop, tile share, sustained workload | 0.6% | 0.09% at 2.08 mW | tile sign-off (R51) |
-| Static IR drop, shift | within the shares | top 0.87% (VDD), 0.79% (VSS) at 195.2 mW, each tile at its shift run's 3.16 mW; tile 0.08% at 3.16 mW | shift variants (R51) |
-| Static IR drop of both levels at 1.25 times the heavier workload | 3% | 1.22%: the top 0.89% and the tile 0.09% at the sustained workload, whose sum is the larger (in shift 0.87% and 0.08%), times 1.25 | from the figures above (R51) |
-| Full-load standard-cell power of the engine | at most 90% of release 1.2's 38.93 mW | 33.14 mW, 85.1% | sign-off power, measure_power (R51) |
-| Idle standard-cell power | within 15% of full load | 5.0% for the engine (1.648 of 33.14 mW) | power variants, measure_power (R51) |
-| RTL coverage | 90% lines and branches | tile 100% and 100%, top 99.6% and 99.1% | sign-off coverage (R51) |
-| Mutants | 85% of 30, 70% of 20 in control | tile 100% and 85%, top 100% and 80% | sign-off mutants (R51) |
-| Spare cells within reach of every standard cell | tile 20 um, top 30 um | tile 16.34 um, top 28.27 um | check-spares (R51) |
-| Hand-off constraints of each level and mode | load from the hand-off alone | all four load alone at SS, TT and FF with the worst slacks of the repository's constraints | make handoff (R51) |
-| Reset fall reaches each clock domain only through synchronizer first stages | (interface, "Resets") | `rst_n`: yes, in `clk` and `hclk`; `hresetn`: in `clk`, and in `hclk` also the AHB unit's own registers, which it resets | reset trace (R50, R51) |
-| Core writes around a fall of `rst_n`: OKAY and done, or ERROR and unchanged | every write | every write of `reset_meta`, seeds 1 to 4, with metastability injected at each fall | make sim-metastability (R50, R51) |
+| Level set of 4,096 gates at 4 lanes | 128 cycles | 128 cycles | sign-off bench, test=workload (R57) |
+| Tile setup and hold, func and shift, SS and FF | slack not negative | setup +15.7 ps, hold +5.1 ps; every timing check passes | tile sign-off (R57) |
+| Top setup and hold, func and shift, SS and FF | slack not negative | setup +39.7 ps, hold +1.5 ps (worst of both modes and corners, both in func; hold in shift at FF +3.2 ps); every timing check passes | top sign-off (R57) |
+| Flat timing of the engine, both modes | slack not negative | setup +16.7 ps func SS, +447.1 ps shift SS; hold +6.2 ps func FF, +6.2 ps shift FF; every scan port in shift at SS and FF (worst: `scan_in` hold +23.5 ps at FF) | flat timing (R57) |
+| Core clock skew across the hierarchy | at most 120 ps | 80.5 ps at SS, 56.9 ps at FF (SRAMs 14.4 ps before the registers' mean at SS) | flat timing (R57) |
+| Clock slew on every clock-network pin, each corner and mode | at most 60 ps | top 56.3 ps (func) and 51.7 ps (shift), tile 59.7 ps, all at SS | clock reports (R57) |
+| Tile utilization | 62% within 2 points | 62.3%, spares included | measure_cells (R57) |
+| Top utilization | 60% within 2 points | 59.6%, spares included | measure_cells (R57) |
+| Outline | tile at most 6,100 um2, top at most 156,200 um2 | 6,042 um2, 148,448 um2 (unchanged) | sign-off goals (R57) |
+| Hold buffers | under 7% of cell area | tile 1.32%, top 2.11% (1,941 cells) | measure_cells (R57) |
+| SLVT share | at most 25% of cells | tile 0.6%, top 18.3% | measure_cells (R57) |
+| Scan flops on one shift edge | at most a quarter | tile groups 18.8% each, top 24.6% of 30,092; the 380 spare flip-flops are on no chain | measure_scan (R57) |
+| Chain flush with capture, all 36 chains, staggered clocks, scan-enable protocol | passes | passes on the final netlists, with the top's chains captured through the root gate and each of its 51 unit gates | netlist simulation (R57) |
+| Memory BIST of all 40 SRAMs | passes in netlist simulation | passes on the final netlists | netlist simulation (R57) |
+| No control output unknown after reset | four-state simulation | passes at both levels, spare flip-flops left out by name | netlist simulation (R57) |
+| Equivalence of each level's last netlist with its RTL | proved | both equivalent, spares left out by name | make equiv (R57) |
+| Static IR drop, top share, sustained workload | 1.8% | 1.12% (VDD), 1.03% (VSS) at 194.3 mW | top sign-off (R57) |
+| Static IR drop, tile share, sustained workload | 0.6% | 0.09% at 2.08 mW | tile sign-off (R57) |
+| Static IR drop, shift | within the shares | top 0.87% (VDD), 0.79% (VSS) at 195.2 mW, each tile at its shift run's 3.16 mW; tile 0.08% at 3.16 mW | shift variants (R57) |
+| Static IR drop of both levels at 1.25 times the heavier workload | 3% | 1.51%: the top 1.12% and the tile 0.09% at the sustained workload, whose sum is the larger (in shift 0.87% and 0.08%), times 1.25 | from the figures above (R57) |
+| Full-load standard-cell power of the engine | at most 90% of release 1.2's 38.93 mW | 32.84 mW, 84.4% | sign-off power, measure_power (R57) |
+| Idle standard-cell power | within 15% of full load | 5.2% for the engine (1.704 of 32.84 mW) | power variants, measure_power (R57) |
+| RTL coverage | 90% lines and branches | tile 100% and 100%, top 99.6% and 99.1% | sign-off coverage (R57) |
+| Mutants | 85% of 30, 70% of 20 in control | tile 100% and 85%, top 100% and 80% | sign-off mutants (R57) |
+| Spare cells within reach of every standard cell | tile 20 um, top 30 um | tile 16.34 um, top 28.00 um | check-spares (R57) |
+| Hand-off constraints of each level and mode | load from the hand-off alone | all four load alone at SS, TT and FF with the worst slacks of the repository's constraints | make handoff (R57) |
+| Reset fall reaches each clock domain only through synchronizer first stages | (interface, "Resets") | `rst_n`: yes, in `clk` (two synchronizers) and `hclk`; `hresetn`: in `clk`, and in `hclk` also the AHB unit's own registers, which it resets | reset trace (R53, R57) |
+| Core writes around a fall of `rst_n`: OKAY and done, or ERROR and unchanged | every write | every write of `reset_meta`, seeds 1 to 4, with metastability injected at each fall | make sim-metastability (R50, R57) |
+| Two overlapping resets act as one: `ld_ready` low from the earlier entry to the later leave, `CORE_RESET` 1 while `rst_n` is low, the waiting packet written | every case | 192 cases of `reset_overlap` at seeds 1 and 2 (4 lanes) and 3 (2 lanes), and at seeds 1 and 2 with metastability injected | make sim-reset-overlap, make sim-metastability (R53, R57) |
 
 ## Closed and open
 
 Closed (figures in the tables above):
-- Core writes at a fall of `rst_n` (release 1.6). The fall reaches `hclk` through two flip-flops whose output refuses
-  core writes, and no longer through a register that the fall sets at once and whose output fed the AHB unit's
-  response and write registers through logic. The core enters reset at the 13th or 14th `clk` edge after the fall,
-  after the last accepted write has ended. The reset trace shows `rst_n` reaching `clk` and `hclk` through
-  synchronizer first stages alone. The metastability run (`make sim-metastability`) injects at every fall; on
-  release 1.5's RTL, `reset_meta` passes without injection and fails with it at every seed, with 16 to 21 writes
-  a run whose effect contradicts their response, and on this RTL every run passes (R50, and again in R51).
-  `make test-metastability` keeps that RTL as the check's bad input. Review row R6 names it; the interface's
-  "Resets", the integration notes and review rows R9 and C3 state the new entry edges.
+- Overlapping resets (release 1.7). A core reset, once set, holds while `rst_n`'s own two-flop copy in `clk`
+  (`u_reset_core_hold_sync`) is low: `core_rst_early` through `core_rst_pre`, and `core_rst` by itself, since that
+  copy can fall one edge after `hresetn`'s copy rises. The bench test `reset_overlap` (192 cases: `rst_n` falling 0 to
+  10 `clk` periods before `hresetn` rises at every eighth of a period and 48 times within half a period, and the
+  other orders) requires `ld_ready` low up to the later leave edge, `CORE_RESET` at 1 in every read while the AHB
+  unit is out of reset and `rst_n` low, and the waiting packet written. It fails on release 1.6's core reset
+  (551 errors, at 4 and 2 lanes) and passes on this RTL, in two states at 4 and 2 lanes and under the metastability
+  injection (R53, and again in R57). A hold that `core_rst` does not keep itself passes in two states and fails under
+  injection at every seed; `make test-reset-overlap` keeps both as the run's bad inputs. The bench's reset check in
+  every run now keeps the engine in reset while either reset is low once it has entered. The interface's "Resets",
+  the integration notes' reset table and text, the plan's "Resets" and review rows R6, R9 and C3 state the hold; no
+  entry or leave edge moved.
+- Flat timing on the new layout (release 1.7): it missed setup at func SS by 0.7 ps on 196 load-port paths that it
+  counts from the whole engine's mean clock arrival, 24 ps later than the top's own (R54). The port trim, a scripted
+  stage on the routed top (`tools/port_trim.tcl`), takes one size off the largest hold cell of each such path where
+  every mode and corner of flat timing keeps hold at the 6 ps margin; flat timing now passes with setup +16.7 ps
+  (R57).
+- The functional-mode crossing entry of the scan outputs takes any source, so a new layout that ends its chains on
+  other AHB-clock flip-flops no longer breaks it (`u_reset_core_input_sync.stage[1]` and `u_ahb.error_second` in this
+  one).
+- Core writes at a fall of `rst_n` (release 1.6): the fall reaches `hclk` through two flip-flops whose output refuses
+  core writes; every core write gets OKAY and is done, or ERROR and changes nothing (R50, and again in R57).
 - Reset entry of the load port (release 1.5, edges moved in 1.6): `ld_ready` is low at the edge at which the core
-  enters reset, so every beat taken before it is written. Runs `reset_core` and `reset_ahb` cut vector packets with
-  the last beat meeting the edges around entry (the 12th to 14th after a fall of `rst_n`, the 3rd to 5th after one
-  of `hresetn`), also on a closed core clock gate, and read the tile back (R46, R49).
+  enters reset, so every beat taken before it is written (R46, R49).
 - Hand-off constraints: `make handoff` writes each level's mode constraints against its final layout and fails
-  unless each file loads alone at SS, TT and FF with the worst slacks of the repository's constraints (R51,
-  `runs/handoff.txt`). `make test-handoff` shows the check failing on a file that sources one that is missing.
-- The top's placement repair puts a buffer back on each signal input that timing-driven global placement left meeting
-  logic (`wf_ready` and `ld_last` in this layout), and the clock port nets keep five times the spacing on M6 and M7,
-  which holds the core clock port's slew at 56.2 ps (R51a, R51).
-- Flat timing passes in both modes (R51), and the tile's flow gives `scan_en` the shift mode's 5000 ps (R47, the same
-  tile in R51).
+  unless each file loads alone at SS, TT and FF with the worst slacks of the repository's constraints (R57,
+  `runs/handoff.txt`); `make test-handoff` shows the check failing on a file that sources one that is missing.
 - Spare cells at both levels (release 1.4) and review rows P-R8, P-R13 and P-R14 stay closed: `make prove-release`
-  compares with release 1.2 with the same reset entry applied (4 of 4 units, 139 registers paired at the top, R49).
+  compares with release 1.2 with the same reset entry and hold applied (4 of 4 units, 140 registers paired at the
+  top, R53).
+- No ECO script or patch of an earlier release is made obsolete by this layout; none was written for the mend.
 
 Open (each stands in `signoff/pending`, or is said here):
 - `wre_top:sdc` (a `tool:` row), run again in this release's run with the same reading: the check counts a port from
   its launch clock's mean arrival at registers of the top and passes over the tiles' flip-flops. Flat timing stands in
-  for the scan ports and passes for every one of them in shift mode at SS and FF (R51). So the top is not signed off,
+  for the scan ports and passes for every one of them in shift mode at SS and FF (R57). So the top is not signed off,
   and `signoff run --release` was not run for it.
+- `reset_overlap` and `reset_meta` are not sign-off runs (sign-off allows 12 bench runs and all are used), so they
+  count for neither coverage nor mutants; none of the 12 sign-off runs lets `hresetn` rise while `rst_n` stays low,
+  so a mutant of the hold would survive there if drawn. The hold's need to keep `core_rst` by itself is shown only
+  under injection.
+- `reset_overlap` leaves out a fall of `rst_n` after `hresetn` has risen. The interface's statement that a fall less
+  than three `clk` periods after that rise may be taken either way comes from the synchronizers' structure, not from
+  a run; the bench's check keeps nothing for a fall in the same half cycle as the rise.
 - `hresetn`'s fall reaches the AHB unit's own registers and the `hclk` half of the crossing (188 bits of 20 registers)
   as data, through the unit's reset synchronizer, which asserts at once so that `ahb_hreadyout` and `ahb_hresp` are
   held from the fall on. Those registers are reset at the next edge, and the metastability runs that inject there
   pass, but `ahb_irq` and `ahb_hrdata` come from registers of the unit and may settle late in the first `hclk`
-  cycle after `hresetn` falls. Not changed in this release.
+  cycle after `hresetn` falls. Not changed.
 - The metastability run injects at falls only, at the first edge within half a period after the fall, with each
-  flip-flop settling to its old or new value within the cycle; it leaves out a reset's rise, metastability that
-  lasts into a second stage, and test mode, and its check of the twin copy compares outputs only. Two of its failure
-  paths (a twin that diverges, a register behind logic from the port itself) were seen to fail once on altered
-  injectors, not by a committed test. `reset_meta` is not a sign-off run (sign-off allows 12 and all are used), so it
-  counts for neither coverage nor mutants.
+  flip-flop settling to its old or new value within the cycle; it leaves out a reset's rise (so the rise of
+  `hresetn` in `reset_overlap` is resolved as the simulator orders it), metastability that lasts into a second stage,
+  and test mode, and its check of the twin copy compares outputs only. Two of its failure paths (a twin that
+  diverges, a register behind logic from the port itself) were seen to fail once on altered injectors, not by a
+  committed test.
 - In two-state simulation every core write sampled between two and three `hclk` periods after a fall of `rst_n` is
   refused, so the accepted outcome in that band is reached only with injection. The bench's check that an accepted
   START was done reads `STATUS` about 4 ns after the write. The model keeps `BIST_FAIL` through a core reset, which
   clears it; no run reads it then.
+- The port trim plans from a flat timing of the repaired top before metal fill, and checks hold only at the ends it
+  changes; the final reports, flat timing and sign-off then judge the whole layout. The trimmed ends' worst hold in
+  flat timing is +6.4 ps in shift at FF, at the margin.
 - Review row P-R10 (the window gating, in no release).
 - Mutant survivors in control logic, within the limit: in the tile three, in the top four (a bit of the scheduler's
-  wait count, a BIST address bit, the readback's buffer-empty term and an instruction bank's enable) (R51).
-- Thin margins of this layout, each within its limit: flat timing's setup at SS +5.2 ps (+31.2 ps in release 1.5),
-  the top's hold at FF +2.8 ps in sign-off, the tile's clock slew 59.7 ps at SS against 60, and the core clock port's
-  56.2 ps, which coupling to a neighbouring port wire had taken to 61.1 ps in a preview layout (R51a).
-- The sign-off crossing entry for the scan outputs names the one AHB-clock chain end of this layout,
-  `u_cdc.status_copy`; a new layout may end that chain on another register.
-- The engine's full-load power rose by 0.83 mW against release 1.5, most of it in the top's clock network and
-  registers, and the cause is not fully traced (see "Power").
+  wait count, a BIST address bit, the readback's buffer-empty term and an instruction bank's enable) (R57).
+- Thin margins of this layout, each within its limit: the top's hold at FF +1.5 ps in sign-off, on a tile's path into
+  vector bank 7; the tile's clock slew 59.7 ps at SS against 60; the core clock port's 56.3 ps; core clock skew across
+  the hierarchy 80.6 ps at SS (63.4 ps in release 1.6) against 120.
+- The top's static drop at the sustained workload rose from 0.88% to 1.12% (VDD, limit 1.8%) with the new layout,
+  at about the same power (194.3 against 194.6 mW); the cause is not traced. The engine's full-load power fell by
+  0.30 mW, in the top's clock network and registers, also not traced (see "Power").
 - The reset entry is tested at 4 lanes only, and the bench does not check that the words of a cut packet which no
   beat reached keep their old values. `ld_ready`'s reset term comes from the last flip-flop of each reset
   synchronizer into `clk`, where the core's reset registers follow.
@@ -173,8 +189,10 @@ Open (each stands in `signoff/pending`, or is said here):
   would be written with one corner's library name and fail the hand-off's load check at the others; today only the
   SRAMs are derated.
 - The chain test's capture with the root gate closed works but is left out of the regular run.
-- CI runs about an hour against an aim of 30 minutes: on a fresh clone of `42218b5` with an empty `HOME`, `.ci/run`
-  passed all 20 steps in 63 minutes (R52), beside the release run.
+- CI leaves out sign-off's `drc` and `lvs` to keep within the hour, so a fault of that kind shows only in the release
+  run: R56 passed on the layout that R55 failed in LVS.
+- CI runs about an hour against an aim of 30 minutes: on a fresh clone of `b77300b` with an empty `HOME`, `.ci/run`
+  passed all 21 steps in 50 minutes (R58), beside the release run.
 - Weaknesses of the own checks: `make check-spares` recognizes spares, fill and taps by name and reads net connections,
   not wires; the four-state reset runs leave the spare flip-flops out by name after checking their masters and ties;
   `scripts/measure_netlist.py` fails on an empty pin connection such as `.QN()`, which the layout writer does not
@@ -195,6 +213,7 @@ Open (each stands in `signoff/pending`, or is said here):
 | `make prove-release`, `make prove-load-select` | proofs on the RTL: the units changed since release 1.2 against it, and the load data isolation's select |
 | `make sim-gate-hold` | every bench run of the top against a copy whose unit clock gates stay open, register by register |
 | `make sim-metastability` | the reset trace, and the reset runs of the top with each flip-flop that takes a reset's fall set at random to its value from before or after it |
+| `make sim-reset-overlap`, `make test-reset-overlap` | the bench's overlapping-reset run of the top at 4 and 2 lanes, and its two bad inputs |
 | `make signoff` | every level from a clean checkout to GDS, sign-off of each level and variant, and the checks above |
 | `make handoff` | every view of both levels with a manifest of commit and checksums, in `build/handoff/`; the mode constraints are written out against the final layout and must load alone |
 | `make ci` | the test command: the continuous-integration run (`scripts/ci.sh`) |
